@@ -1,0 +1,591 @@
+Tau finder and calibrator
+=========================
+
+The ``tau`` block finds hadronic tau candidates in one event of calorimeter
+towers, calibrates them and sends the eight highest to the global trigger. It
+is one flat level (top module ``tau_top``) in ASAP7, clocked at 1.12 GHz
+(893 ps). Six processor chips take events in turn, so a chip receives a full
+event every six bunch crossings, which is 168 core cycles. This document is
+the specification: the RTL, the reference model and the testbench are
+written from it. Ports and registers are listed in the interface notes.
+
+We keep the block flat. It holds about 50,000 cells and ten macros, and a
+partition boundary would cut the window engine, whose wiring is the hard
+part.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 4
+     - calibration lanes, each with its own LUT macro (3 to 6 allowed)
+   * - ID register
+     - ``0x7A01_00LL``
+     - block code ``0x7A01``, ``LL`` is ``LANES``
+
+``LANES`` is chosen to bring the placed standard-cell count nearest 50,000.
+The trial synthesis figures that set it are kept in the run records.
+
+Towers and row words
+--------------------
+
+A tower is 12 bits: ET in [8:0] and EM fraction in [11:9]. The detector has
+two halves in eta. Half 0 is negative eta and half 1 positive eta. Each half
+has 72 phi rows (phi wraps) and 28 eta indices, 0 at eta zero and 27 the
+outermost.
+
+A row word on ``tower_data[383:0]`` holds 32 tower slots of one phi row of one
+half. Slot ``i`` is ``tower_data[12*i+11:12*i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - tower
+   * - 0
+     - other half, eta index 3
+   * - 1
+     - other half, eta index 2
+   * - 2
+     - other half, eta index 1
+   * - 3
+     - other half, eta index 0
+   * - 4 + e
+     - this half, eta index ``e`` (0 to 27)
+
+Slots 0 to 3 are duplicated by the link from across eta zero. The design uses
+the copies it receives in the same word and never looks them up in the other
+half's words. Slot 0 is stored and replayed but never read by the window
+engine, because no window reaches four towers across eta zero.
+
+In the rest of this document an eta index of -1, -2 or -3 means slot 3, 2 or 1
+of the same word, and an index above 27 reads as zero.
+
+Event timeline
+--------------
+
+A word is a cycle with ``tower_valid`` high. An event starts with a word that
+has ``tower_first`` high. That cycle is cycle 0 of the event, and row ``r`` of
+half ``h`` arrives in cycle ``2r + h``, so the last word arrives in cycle 143.
+``tower_first`` without ``tower_valid`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - tower bus
+     - inside the block
+   * - 0 to 11
+     - rows 0 to 5 of both halves
+     - the words are also written to the ring macros
+   * - 12 to 143
+     - rows 6 to 71
+     - the window engine scores windows
+   * - 144 to 155
+     - must be idle
+     - the ring macros replay rows 0 to 5, still alternating halves
+   * - 156 on
+     - the next event may start
+     - the last candidates drain to the output
+
+The nominal spacing of ``tower_first`` is 168 cycles and the shortest
+accepted spacing is 156. We call the sequence of 156 row slots of an event
+(144 live words and 12 replayed ones) its row sequence, numbered ``s = 0`` to
+77 in each half: live row ``r`` has ``s = r`` and replayed row ``r`` has
+``s = 72 + r``.
+
+Ring closure
+~~~~~~~~~~~~
+
+Six ``fakeram7_128x64`` macros keep rows 0 to 5 of both halves. Macro ``k``
+holds bits ``[64k+63:64k]`` of the word of row ``r`` and half ``h`` at
+address ``2r + h``, which is the word's cycle, so only 12 of its 128 words
+are used. The words of cycles 0 to 11 are written from
+the input register in cycles 1 to 12. From cycle 143 the ring is read in the
+same order, one word a cycle, and the read data is taken into the input
+register in cycles 144 to 155 through the replay multiplexer, in place of the
+bus. A write and a read never fall in the same cycle.
+
+Windows
+-------
+
+The window engine evaluates one row word a cycle at all 28 eta positions of
+that word's half. A window is named by its newest row ``s`` and its half. It
+covers rows ``s-6`` to ``s`` of that half (seven rows) and eta indices
+``e-3`` to ``e+3`` around each position ``e``. Its centre row is
+``c = (s - 3) mod 72``.
+
+A window is scoring when ``6 <= s <= 77``: its newest row is a live row 6 to
+71 or a replayed row 0 to 5. An event therefore has exactly 144 scoring
+windows, 72 centres in each half, centre rows 3 to 71 and then 0 to 2. Only
+scoring windows give candidates.
+
+Seed
+~~~~
+
+The tower at the centre ``T(c, e)`` is a seed when its ET is at least the
+seed threshold and it is a local maximum of its 3 x 3 neighbourhood under the
+tie rule of the eFEX seed finder (Design and test of the eFEX module, seed
+finder). Top wins over bottom and left wins over right, where top is the later
+phi row (``c + 1``) and left is the lower global eta:
+
+* in half 0 (negative eta) the left neighbour of index ``e`` is ``e + 1``
+  and the right neighbour is ``e - 1``,
+* in half 1 the left neighbour is ``e - 1`` and the right neighbour is
+  ``e + 1``.
+
+The centre must be strictly greater than each neighbour that would win a tie
+and greater than or equal to each neighbour that would lose one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - condition on the centre ET
+   * - the three towers of row ``c + 1``
+     - greater than
+   * - left neighbour in row ``c``
+     - greater than
+   * - right neighbour in row ``c``
+     - greater than or equal
+   * - the three towers of row ``c - 1``
+     - greater than or equal
+
+Across eta zero this gives half 0's index 0 the win against an equal tower at
+half 1's index 0 in the same row, because that tower is half 0's right
+neighbour and half 1's left neighbour.
+
+Cluster and merge
+~~~~~~~~~~~~~~~~~
+
+The single cluster ET is the 3 x 3 sum of ET around the seed (13 bits,
+at most 4,599).
+
+The secondary candidates are the 3 x 3 sums centred two towers out, at the
+eight offsets below, written as (phi, global eta) steps. "Left 2" is two steps
+toward lower global eta (index ``e + 2`` in half 0, ``e - 2`` in half 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - secondary centre
+     - towers shared with the seed's 3 x 3
+   * - 0
+     - ``c + 2``, same eta
+     - row ``c + 1``, indices ``e - 1`` to ``e + 1``
+   * - 1
+     - ``c - 2``, same eta
+     - row ``c - 1``, indices ``e - 1`` to ``e + 1``
+   * - 2
+     - ``c``, left 2
+     - column left 1, rows ``c - 1`` to ``c + 1``
+   * - 3
+     - ``c``, right 2
+     - column right 1, rows ``c - 1`` to ``c + 1``
+   * - 4
+     - ``c + 2``, left 2
+     - tower (``c + 1``, left 1)
+   * - 5
+     - ``c + 2``, right 2
+     - tower (``c + 1``, right 1)
+   * - 6
+     - ``c - 2``, left 2
+     - tower (``c - 1``, left 1)
+   * - 7
+     - ``c - 2``, right 2
+     - tower (``c - 1``, right 1)
+
+The secondary is the highest of the eight sums. Equal sums go to the lowest
+order number. Sums reach across eta zero through slots 1 to 3, and towers
+beyond index 27 count as zero. The tau is merged when the secondary sum is at
+least the merge threshold. The merged ET counts each tower of the union once:
+
+``merged = single + secondary - shared``
+
+where ``shared`` is the sum of the towers in the last column of the table. It
+needs 14 bits: a seed of 511 with its four nearest neighbours at 510 and every
+other tower of a diagonal merge at 511 gives 8,683. The merged ET is computed
+for every seed and used only when the tau is merged.
+
+Isolation
+~~~~~~~~~
+
+The isolation sum is the 7 x 7 sum of ET over rows ``s-6`` to ``s`` and
+indices ``e-3`` to ``e+3``, less the tau's own towers: the merged ET for a
+merged tau and the single ET otherwise (15 bits, at most 25,039).
+
+The 7 x 7 sum is built from one running sum per column and half over the last
+seven rows of that half. With each new row the running sum of a column adds
+the new tower and subtracts the tower seven rows back. On row ``s = 0`` of each
+half the sum is loaded with the new tower instead of added to, and for
+``s = 0`` to 6 nothing is subtracted. The sums are then exact from the first
+scoring window of every event, whatever state power-up, a framing error or an
+upset left in them. The update closes in one cycle.
+
+Candidate
+~~~~~~~~~
+
+A seed in a scoring window gives a candidate with these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - single ET
+     - 13
+   * - merged ET
+     - 14
+   * - merged flag
+     - 1
+   * - isolation sum
+     - 15
+   * - half
+     - 1
+   * - eta index ``e``
+     - 5
+   * - centre phi row ``c``
+     - 7
+   * - EM fraction of the seed tower
+     - 3
+   * - row overflow (more seeds in this window row than ``LANES``)
+     - 1
+
+Thresholds
+~~~~~~~~~~
+
+The engine uses shadow copies of the seed threshold (9 bits) and the merge
+threshold (13 bits). They are loaded from the configuration registers when an
+event's first scoring window (``s = 6``, half 0) enters the engine. At the
+shortest spacing the previous event's last windows have then left the engine,
+so one event never mixes settings.
+
+Compaction
+----------
+
+For each scoring window the compactor takes up to ``LANES`` seeds, lowest eta
+index first: the ``k``-th seed goes to lane ``k``. Seeds beyond ``LANES`` are
+dropped and counted in the overflow count, and every candidate of such a
+window has its row-overflow bit set.
+
+Calibration
+-----------
+
+Each lane holds a ``fakeram_256x64`` LUT, identical in every lane. The raw ET
+of a candidate is its merged ET when it is merged and its single ET otherwise.
+The LUT address is ``{e[4:0], bin[2:0]}``, where the energy bin comes from the
+leading one of the raw ET:
+
+.. list-table::
+   :header-rows: 1
+
+   * - raw ET
+     - bin
+   * - 0 to 15
+     - 0
+   * - 16 to 31
+     - 1
+   * - 32 to 63
+     - 2
+   * - 64 to 127
+     - 3
+   * - 128 to 255
+     - 4
+   * - 256 to 511
+     - 5
+   * - 512 to 1023
+     - 6
+   * - 1024 and above
+     - 7
+
+The 64-bit entry holds a single-tau half in [31:0] and a merged-tau half in
+[63:32]. Within a half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [11:0]
+     - gain
+     - unsigned, 8 fractional bits
+   * - [21:12]
+     - offset
+     - two's complement, integer ET
+   * - [31:22]
+     - isolation threshold
+     - unsigned, 8 fractional bits
+
+The calibrated ET is ``((raw * gain) >> 8) + offset``, clamped to 0 below
+and saturated to 4,095 above. The tau is isolated when
+``iso * 256 <= threshold * raw``, a cross-multiplication with no divider.
+
+Sorter and output
+-----------------
+
+The sorter keeps the eight highest calibrated ET of an event and takes up to
+``LANES`` candidates a cycle. Equal ET goes to the earlier candidate, where
+earlier means an earlier scoring window in the row sequence (half 0 before
+half 1 for the same ``s``) and, within one window, the lower lane (lower eta
+index). It closes an event when it has counted the event's 144 scoring
+windows, then sends two consecutive 128-bit words on ``tau_data``: taus 0 to 3
+in the first, taus 4 to 7 in the second, tau ``i`` of a word in bits
+``[32i+31:32i]``, highest ET first.
+
+.. list-table:: Tau word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:20]
+     - calibrated ET
+   * - [19:13]
+     - centre phi row ``c``
+   * - [12:8]
+     - eta index ``e``
+   * - [7]
+     - half
+   * - [6]
+     - isolated
+   * - [5]
+     - merged
+   * - [4:2]
+     - EM fraction of the seed tower
+   * - [1]
+     - row overflow
+   * - [0]
+     - valid
+
+A slot with no tau is all zero. ``tau_valid`` is high for both words,
+``tau_first`` for the first only, and ``tau_error`` for both words of an
+event with a framing error. ``tau_data`` is zero in every cycle in which
+``tau_valid`` is low.
+
+Latency and throughput
+----------------------
+
+The first output word is on the port in cycle 170 of its event, 27 cycles
+after the event's last tower word, and the second in cycle 171. The bound is
+28 cycles, one bunch crossing. Twelve of those cycles are the replay, so the
+path from the newest row to the port has 16 cycles, which we split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register and replay multiplexer
+     - 1
+   * - window engine, from the complete window to a candidate
+     - 4
+   * - compaction
+     - 2
+   * - calibration lane, with the LUT read
+     - 5
+   * - sorter merge
+     - 2
+   * - output register
+     - 1
+   * - spare
+     - 1
+
+The block takes one row word every cycle without stalls, so it sustains
+events at the shortest spacing of 156 cycles, and output words then follow
+each other every 156 cycles.
+
+Framing errors
+--------------
+
+An event in flight has a framing error when any of these happens:
+
+* ``tower_valid`` is low in one of cycles 1 to 143,
+* a word with ``tower_first`` arrives in cycles 1 to 155,
+* a word without ``tower_first`` arrives in cycles 144 to 155.
+
+The first such error of an event adds one to the framing error count, and
+later errors of the same event add nothing. The event still runs to cycle 155
+and sends its two output words in cycles 170 and 171 with every slot zero and
+``tau_error`` high. A ``tower_first`` inside an event is not accepted, so the
+block then waits for the next ``tower_first`` after cycle 155.
+
+A word without ``tower_first`` while no event is in flight is a stray word.
+Each stray word adds one to the framing error count and is otherwise ignored.
+
+The event count adds one for every accepted ``tower_first``.
+
+Configuration
+-------------
+
+The configuration registers, the counters and the LUT access rules are given
+in the interface notes, with the register port's handshake. The points that
+decide function are:
+
+* thresholds reach the engine only through the shadow load described above,
+* a LUT entry commit is written to every lane in the same cycle, in a cycle in
+  which no event is between its first scoring window entering the engine and
+  its last candidate leaving the lanes, so each event is calibrated wholly
+  with the old table or wholly with the new one,
+* a LUT readback waits for a cycle in which its lane reads nothing.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register port alone.
+Both assert asynchronously and release through a two-flop reset synchroniser,
+whose flops are the only ones with an asynchronous reset. Other control flops
+reset synchronously from the synchronised reset, and datapath flops have no
+reset. Clocks run during reset.
+
+A core reset sets configuration to its defaults, counters to zero and every
+pipeline empty. LUT and ring contents are kept. An event in flight is lost and
+sends no output. While ``rst_n`` is low and until the release has passed the
+synchroniser, words are ignored, ``tau_valid`` stays low and no register access
+is taken. Counting the first rising edge of ``clk`` that samples ``rst_n``
+high as edge 1, a ``tower_first`` sampled at edge 3 or later is accepted and
+one sampled at edge 1 or 2 is ignored without an error count.
+
+A register port reset returns the port to idle with ``reg_ack`` low.
+Configuration is kept. An access that the core has already taken completes
+there, without an acknowledge. The port's own timing after a reset is given in
+the interface notes.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``reg_clk``
+     - held inputs
+   * - ``func``
+     - 893 ps
+     - 10 ns, asynchronous
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns, same edge as ``clk``
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - 10 ns
+     - 10 ns, pulsed apart from ``clk``
+     - ``test_mode`` 1, ``scan_en`` 0
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock. Derates are
+5% early and late on cells and nets, and 10% on the macros, which have only a
+typical view. Timing figures that rest on those views are estimates.
+
+Two signals cross from ``reg_clk`` to ``clk`` and two back, each through a
+two-flop synchroniser, and the held address, data and read data cross as
+qualified data. Each crossing is bounded by a maximum delay in the
+constraints.
+
+Port timing
+~~~~~~~~~~~
+
+Every input goes straight into a flop and every output comes straight from a
+flop. The top references its I/O budgets to a clock 350 ps after our clock
+pin. The constraints write every port delay against the mean clock arrival at
+our registers at every corner, because at the fast corner the top's tree is
+as fast as ours. The tree is built to a mean of 320 to 350 ps at the slow
+corner, with the port registers within 30 ps of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget
+   * - ``tower_*``
+     - west
+     - input delay 357 ps (40% of the period)
+   * - ``tau_*``
+     - east
+     - output delay 402 ps (45%)
+   * - ``reg_*``
+     - south
+     - 4.0 ns in and out
+   * - ``scan_*``, ``test_mode``
+     - north
+     - 4.0 ns in the test modes
+
+DFT
+---
+
+Twelve mux-D scan chains within 10% of each other in length are stitched by
+location after global placement. The register-domain flops head chain 0,
+followed by a lockup latch. Reset synchroniser flops are not scanned because
+no ASAP7 scan flop has an asynchronous reset. In test mode the synchronised
+resets are bypassed by the reset pins, and clock gates take ``scan_en`` on
+their test enable. No chain ends on a synchroniser's first stage.
+
+Floorplan
+---------
+
+The outline follows the data flow, west to east.
+
+* The six ring macros stand in one column flush with the west core edge,
+  macro 0 at the south, mirrored so their pins face east. Each lies beside
+  the rows of its 64-bit slice, and the tower pins run on M6 over them.
+* The window engine fills the middle as 32 horizontal slices, slot 0 at the
+  south, so neighbour wiring is short and vertical.
+* The compactor is a column at the east end of the engine.
+* The LUT macros form columns of at most two in the south-east, pins facing a
+  shared channel of about 22 um that holds the lanes.
+* The sorter and the output bank sit in the north-east, within 40 um of the
+  east-edge pins and of the north edge's east half.
+* The register port and configuration sit at the south edge, west of the LUT
+  columns, and the clock pin is at the middle of the south edge.
+
+Sizes
+~~~~~
+
+Until the outline is derived from a routed pass we size the core from an
+estimate: 14,000 flops, about 10,000 um2 of routed cells (taps, clock tree and
+hold buffers included) and 4,980 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - ring macros, 6 x 16.72 x 21.6 um
+     - 2,167 um2
+   * - LUT macros, 4 x 16.72 x 42.0 um
+     - 2,809 um2
+   * - cells and macros
+     - about 14,980 um2
+   * - core at 52% utilisation
+     - about 28,800 um2
+   * - core at 1.4:1
+     - about 201 x 144 um
+
+The ring column is 129.6 um tall and fits the core's height. A column of two
+LUT macros is 84 um tall, which leaves the north-east free for the sorter and
+the output bank.
+
+Power, routing and clock tree
+-----------------------------
+
+The grid has M1 rails with M2 followpins, M5 straps over the macros and the
+core, M6 horizontal straps and M7 vertical straps, which are the block's
+supply pins. Routing uses M1 to M7. The top keeps one M7 track in three
+across the whole block for its link buses, as evenly spaced bands that no
+block metal, supplies included, may touch.
+
+Static IR drop is at most 3% per rail with 1.5 mW on each LUT macro and
+1.0 mW on each ring macro.
+
+One tree from the clock pin reaches every flop and macro clock pin, with an
+insertion delay of at most 350 ps and skew of at most 80 ps at the slow
+corner. The macro clock pins are tapped up to 40 ps ahead of the flops that
+drive them, inside the skew limit, to give their inputs hold margin.
