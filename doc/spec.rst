@@ -335,8 +335,8 @@ The sorter keeps the eight highest calibrated ET of an event and takes up to
 ``LANES`` candidates a cycle. Equal ET goes to the earlier candidate, where
 earlier means an earlier scoring window in the row sequence (half 0 before
 half 1 for the same ``s``) and, within one window, the lower lane (lower eta
-index). It closes an event when it has counted the event's 144 scoring
-windows, then sends two consecutive 128-bit words on ``tau_data``: taus 0 to 3
+index). It closes an event on the event's 144th scoring window (``s = 77``,
+half 1), whose token travels with the candidates, then sends two consecutive 128-bit words on ``tau_data``: taus 0 to 3
 in the first, taus 4 to 7 in the second, tau ``i`` of a word in bits
 ``[32i+31:32i]``, highest ET first.
 
@@ -431,8 +431,8 @@ decide function are:
 * thresholds reach the engine only through the shadow load described above,
 * a LUT entry commit is written to every lane in the same cycle, in a cycle in
   which no event is between its first scoring window entering the engine and
-  its last candidate leaving the lanes, so each event is calibrated wholly
-  with the old table or wholly with the new one,
+  its last candidate's LUT read, so each event is calibrated wholly with the
+  old table or wholly with the new one,
 * a LUT readback waits for a cycle in which its lane reads nothing.
 
 Resets
@@ -492,8 +492,9 @@ constraints.
 Port timing
 ~~~~~~~~~~~
 
-Every input goes straight into a flop and every output comes straight from a
-flop. The top references its I/O budgets to a clock 350 ps after our clock
+Every output comes straight from a flop. Every input goes into a flop through
+at most one gate: the replay multiplexer on ``tower_data`` and the synchronous
+reset on ``tower_valid`` and ``tower_first``. The top references its I/O budgets to a clock 350 ps after our clock
 pin. The constraints write every port delay against the mean clock arrival at
 our registers at every corner, because at the fast corner the top's tree is
 as fast as ours. The tree is built to a mean of 320 to 350 ps at the slow
