@@ -1,0 +1,50 @@
+source flow/common.tcl
+
+set mode_sdc $::env(MODE_SDC)
+set stage $::env(CHECK_STAGE)
+open_checkpoint $stage
+set_wire_parasitics
+
+# OBJECTS THAT MATCH NOTHING
+tee -variable sdc_messages -quiet [list read_sdc $mode_sdc]
+set faults {}
+foreach line [split $sdc_messages \n] {
+  if {[regexp {^\[(WARNING|ERROR) STA-} $line]} { lappend faults $line }
+}
+
+# UNCONSTRAINED ENDPOINTS
+estimate_parasitics -placement
+tee -variable setup_messages -quiet {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+
+# check_setup lists an endpoint whose only path comes from an asynchronous input under set_max_delay,
+# because no clock launches that path. Such an endpoint is timed, and counts as constrained.
+proc timed_by_max_delay {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} { set pins [get_ports -quiet $name] }
+  if {![llength $pins]} { return 0 }
+  tee -variable report -quiet [list report_checks -to $pins -format end]
+  return [regexp {max_delay/setup group path delay|max_delay/setup group asynchronous} $report]
+}
+
+set listing 0
+set excused 0
+foreach line [split $setup_messages \n] {
+  if {[string match Warning:* $line]} {
+    set heading $line
+    set listing [string match "*unconstrained endpoint*" $line]
+    if {!$listing} { lappend faults $line }
+    continue
+  }
+  if {[string match "  *" $line]} {
+    set name [string trim $line]
+    if {$listing && [timed_by_max_delay $name]} { incr excused; continue }
+    lappend faults "$heading $name"
+  }
+}
+if {$excused} { puts "constraints $mode_sdc: $excused endpoints timed by set_max_delay alone" }
+
+foreach fault $faults { puts "FAULT $mode_sdc: $fault" }
+puts "constraints $mode_sdc on $stage: [expr {[llength $faults] ? "FAIL, [llength $faults] lines" : "pass"}]"
+exit [expr {[llength $faults] > 0}]
