@@ -1,0 +1,2216 @@
+`timescale 1ns/1ps
+
+module tau_tb;
+
+  import tau_model_pkg::*;
+  import tau_stim_pkg::*;
+  import tau_check_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_SEED = 16'h0001;
+  localparam logic [15:0] ADDRESS_MERGE = 16'h0002;
+  localparam logic [15:0] ADDRESS_EVENTS = 16'h0010;
+  localparam logic [15:0] ADDRESS_OVERFLOWS = 16'h0011;
+  localparam logic [15:0] ADDRESS_FRAMING = 16'h0012;
+  localparam logic [15:0] ADDRESS_STAGING = 16'h0020;
+  localparam logic [15:0] ADDRESS_LUT = 16'h1000;
+  localparam logic [15:0] ADDRESS_READBACK = 16'h2000;
+  localparam logic [31:0] ID_VALUE = 32'h7a01_0003;
+
+  // TIMING
+  localparam int FIRST_OUTPUT_CYCLE = 170;
+  localparam int LAST_OPEN_CYCLE = 13;     // the event's first scoring window enters the engine
+  localparam int REGISTER_TIMEOUT = 40;    // reg_clk edges with the core out of reset
+  localparam int ACK_RELEASE_EDGES = 2;    // reg_clk edges from reg_req sampled low to reg_ack low
+  localparam longint SETTLE = 250;         // clk edges after which an event's counts are final
+
+  typedef enum {
+    KIND_ID, KIND_SEED, KIND_MERGE, KIND_EVENTS, KIND_OVERFLOWS, KIND_FRAMING, KIND_STAGING,
+    KIND_LUT_LOW, KIND_LUT_COMMIT, KIND_READBACK, KIND_UNMAPPED
+  } register_kind_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic         first;
+    logic [383:0] data;
+  } bus_cycle_t;
+
+  typedef struct {
+    register_kind_t kind;
+    logic [31:0]    value;
+    longint         request;
+    longint         done;
+    longint         cleared_request;   // the last clear before the read
+    longint         cleared_done;
+  } counter_read_t;
+
+  class expected_output;
+    int unsigned  number;
+    longint       start;
+    bit           error;
+    logic [127:0] first_options [$];
+    logic [127:0] second_options [$];
+    logic [127:0] matching_seconds [$];
+  endclass
+
+  // SETTINGS
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 0.893;
+  real         watchdog_us = 200.0;
+  int unsigned lanes = 4;
+
+  // CLOCKS, RESETS AND PORTS
+  logic         clk = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         reg_rst_n = 1'b1;
+  logic [383:0] tower_data = '0;
+  logic         tower_valid = 1'b0;
+  logic         tower_first = 1'b0;
+  wire  [127:0] tau_data;
+  wire          tau_valid;
+  wire          tau_first;
+  wire          tau_error;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  logic [11:0]  scan_in = '0;
+  wire  [11:0]  scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+
+  tau_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .tower_data  (tower_data),
+    .tower_valid (tower_valid),
+    .tower_first (tower_first),
+    .tau_data    (tau_data),
+    .tau_valid   (tau_valid),
+    .tau_first   (tau_first),
+    .tau_error   (tau_error),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode)
+  );
+
+  // RESULT
+
+  // Counts of rising clk edges. An input sampled at edge n is in cycle n, and an output
+  // sampled at edge n was on the port in cycle n.
+  longint      edge_count = 0;
+  int unsigned failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL [%0.3f ns, clk edge %0d] %s", $realtime, edge_count, message);
+    if (failures >= 25) begin
+      $display("BENCH FAIL %s stopped after %0d failures", test_name, failures);
+      $finish;
+    end
+  endfunction
+
+  // REFERENCE STATE
+
+  threshold_history thresholds = new();
+  lut_history       luts = new();
+  counter_model     event_counter = new("event count");
+  counter_model     overflow_counter = new("overflow count");
+  counter_model     framing_counter = new("framing error count");
+  counter_read_t    counter_reads [$];
+
+  tau_event_model model = new();
+
+  int unsigned seed_register = 10;
+  int unsigned merge_register = 20;
+  logic [31:0] staging_register = '0;
+  lut_entry_t  lut_register [LUT_ENTRIES];
+  bit          lut_register_known [LUT_ENTRIES];
+
+  initial begin
+    foreach (lut_register_known[entry])
+      lut_register_known[entry] = 0;
+  end
+
+  // TOWER BUS DRIVER
+
+  bus_cycle_t  drive_queue [$];
+  bit          idle_noise = 1;
+  bench_random idle_random = new(32'h9e37_79b9);
+
+  always @(posedge clk) begin
+    bus_cycle_t item;
+    if (drive_queue.size() > 0) begin
+      item = drive_queue.pop_front();
+      tower_valid <= item.valid;
+      tower_first <= item.first;
+      tower_data <= item.data;
+    end else begin
+      tower_valid <= 1'b0;
+      tower_first <= 1'b0;
+      if (idle_noise)
+        for (int part = 0; part < 12; part++)
+          tower_data[32 * part +: 32] <= idle_random.next();
+      else
+        tower_data <= '0;
+    end
+  end
+
+  function automatic void push_cycle(logic valid, logic first, logic [383:0] data);
+    bus_cycle_t item;
+    item.valid = valid;
+    item.first = first;
+    item.data = data;
+    drive_queue.push_back(item);
+  endfunction
+
+  function automatic logic [383:0] noise_word();
+    logic [383:0] word;
+    for (int part = 0; part < 12; part++)
+      word[32 * part +: 32] = idle_random.next();
+    return word;
+  endfunction
+
+  function automatic void push_idle(int cycles);
+    for (int index = 0; index < cycles; index++)
+      push_cycle(1'b0, 1'b0, idle_noise ? noise_word() : '0);
+  endfunction
+
+  // An event is 144 words from tower_first on, then idle up to the next start
+  function automatic void push_event(tower_event item, int spacing);
+    for (int index = 0; index < WORDS; index++)
+      push_cycle(1'b1, index == 0, item.words[index]);
+    push_idle(spacing - WORDS);
+  endfunction
+
+  // TOWER BUS MONITOR
+
+  int unsigned rst_high_edges = 0;
+  bit          core_in_reset = 0;
+  longint      core_reset_edge = 0;
+  longint      core_release_edge = 0;
+  bit          output_checks_on = 0;
+
+  bit          in_flight = 0;
+  longint      event_start = 0;
+  int          event_cycle = 0;
+  bit          event_error = 0;
+  int unsigned events_accepted = 0;
+  row_word_t   event_words [WORDS];
+
+  int unsigned events_checked = 0;
+  int unsigned error_events_checked = 0;
+  int unsigned taus_checked = 0;
+  int unsigned reads_checked = 0;
+  int unsigned writes_done = 0;
+  int unsigned most_options = 0;
+
+  expected_output pending_outputs [$];
+  longint         last_word_edges [$];
+  longint         first_word_edges [$];
+
+  always @(posedge clk) begin
+    bit first_reset_edge;
+    edge_count++;
+    first_reset_edge = 0;
+
+    if (rst_n !== 1'b1) begin
+      if (!core_in_reset) begin
+        first_reset_edge = 1;
+        core_reset();
+      end
+      core_in_reset = 1;
+      rst_high_edges = 0;
+    end else begin
+      if (core_in_reset)
+        core_release_edge = edge_count;
+      core_in_reset = 0;
+      rst_high_edges++;
+      if (rst_high_edges >= 3)
+        sample_tower_bus();
+    end
+
+    if (output_checks_on && !first_reset_edge)
+      check_outputs();
+    settle_counter_reads(0);
+  end
+
+  function automatic void core_reset();
+    settle_counter_reads(1);
+    core_reset_edge = edge_count;
+    in_flight = 0;
+    pending_outputs.delete();
+    last_word_edges.delete();
+    first_word_edges.delete();
+    event_counter.reset(edge_count);
+    overflow_counter.reset(edge_count);
+    framing_counter.reset(edge_count);
+    seed_register = 10;
+    merge_register = 20;
+    staging_register = '0;
+    void'(thresholds.push(10, 20, edge_count, edge_count));
+  endfunction
+
+  function automatic void sample_tower_bus();
+    if (in_flight) begin
+      event_cycle = int'(edge_count - event_start);
+      if (event_cycle <= 143) begin
+        if (tower_valid !== 1'b1)
+          framing_error();
+        else if (tower_first === 1'b1)
+          framing_error();
+        else
+          event_words[event_cycle] = tower_data;
+      end else if (tower_valid === 1'b1) begin
+        framing_error();
+      end
+      if (event_cycle == 155)
+        finish_event();
+    end else if (tower_valid === 1'b1) begin
+      if (tower_first === 1'b1)
+        start_event();
+      else
+        framing_counter.add(edge_count, edge_count + 20, 1, 1);
+    end
+  endfunction
+
+  function automatic void start_event();
+    in_flight = 1;
+    event_start = edge_count;
+    event_cycle = 0;
+    event_error = 0;
+    events_accepted++;
+    event_words[0] = tower_data;
+    event_counter.add(edge_count, edge_count + 20, 1, 1);
+    last_word_edges.push_back(edge_count + 143);
+  endfunction
+
+  function automatic void framing_error();
+    if (event_error)
+      return;
+    event_error = 1;
+    framing_counter.add(edge_count, event_start + 185, 1, 1);
+  endfunction
+
+  // Every threshold and LUT state that the event may have seen gives one expected pair.
+  function automatic void finish_event();
+    expected_output item;
+    int threshold_low;
+    int threshold_high;
+    int lut_low;
+    int lut_high;
+    int unsigned fewest_overflows;
+    int unsigned most_overflows;
+
+    in_flight = 0;
+    item = new();
+    item.number = events_accepted;
+    item.start = event_start;
+    item.error = event_error;
+
+    // The words that an error event leaves in the engine are not defined, so neither is its
+    // share of the overflow count.
+    if (event_error) begin
+      overflow_counter.add(event_start, event_start + SETTLE, 0, (ETAS - lanes) * WORDS);
+      item.first_options.push_back('0);
+      item.second_options.push_back('0);
+      pending_outputs.push_back(item);
+      return;
+    end
+
+    thresholds.prefix_range(event_start, event_start + LAST_OPEN_CYCLE, threshold_low, threshold_high);
+    luts.prefix_range(event_start, event_start + LAST_OPEN_CYCLE, lut_low, lut_high);
+    if (threshold_low == 0)
+      threshold_low = 1;
+    fewest_overflows = '1;
+    most_overflows = 0;
+
+    for (int threshold_count = threshold_low; threshold_count <= threshold_high; threshold_count++) begin
+      threshold_record_t setting;
+      setting = thresholds.records[threshold_count - 1];
+      for (int lut_count = lut_low; lut_count <= lut_high; lut_count++) begin
+        lut_entry_t     contents [LUT_ENTRIES];
+        bit             known [LUT_ENTRIES];
+        tau_candidate_t candidates [$];
+        event_result_t  result;
+        bit             duplicate;
+
+        luts.contents_after(lut_count, contents, known);
+        result = model.run_event(event_words, setting.seed, setting.merge, lanes, contents, candidates);
+        foreach (candidates[index])
+          if (!known[candidates[index].lut_address])
+            fail($sformatf("%s: event %0d uses LUT entry %0d, which the bench never loaded",
+                           test_name, item.number, candidates[index].lut_address));
+        if (result.overflow_count < fewest_overflows)
+          fewest_overflows = result.overflow_count;
+        if (result.overflow_count > most_overflows)
+          most_overflows = result.overflow_count;
+
+        duplicate = 0;
+        foreach (item.first_options[index])
+          if (item.first_options[index] === result.first_word && item.second_options[index] === result.second_word)
+            duplicate = 1;
+        if (!duplicate) begin
+          item.first_options.push_back(result.first_word);
+          item.second_options.push_back(result.second_word);
+        end
+      end
+    end
+    overflow_counter.add(event_start + 12, event_start + SETTLE, fewest_overflows, most_overflows);
+    pending_outputs.push_back(item);
+  endfunction
+
+  // OUTPUT CHECKER
+
+  function automatic string describe_taus(logic [127:0] word);
+    string text;
+    text = "";
+    for (int slot = 0; slot < 4; slot++)
+      text = {text, $sformatf(" %08h", word[32 * slot +: 32])};
+    return text;
+  endfunction
+
+  function automatic void check_outputs();
+    expected_output item;
+
+    if (tau_valid === 1'b1 && tau_first === 1'b1)
+      first_word_edges.push_back(edge_count);
+
+    if (pending_outputs.size() > 0 && pending_outputs[0].start + FIRST_OUTPUT_CYCLE == edge_count) begin
+      item = pending_outputs[0];
+      if (tau_valid !== 1'b1 || tau_first !== 1'b1 || tau_error !== item.error)
+        fail($sformatf("%s: event %0d first word: valid %b first %b error %b, expected 1 1 %b",
+                       test_name, item.number, tau_valid, tau_first, tau_error, item.error));
+      item.matching_seconds.delete();
+      foreach (item.first_options[index])
+        if (item.first_options[index] === tau_data)
+          item.matching_seconds.push_back(item.second_options[index]);
+      if (item.matching_seconds.size() == 0) begin
+        fail($sformatf("%s: event %0d first word\n  got     %s\n  expected%s (%0d settings allowed)",
+                       test_name, item.number, describe_taus(tau_data), describe_taus(item.first_options[0]),
+                       item.first_options.size()));
+        item.matching_seconds = item.second_options;
+      end
+    end else if (pending_outputs.size() > 0 && pending_outputs[0].start + FIRST_OUTPUT_CYCLE + 1 == edge_count) begin
+      bit matched;
+      item = pending_outputs.pop_front();
+      if (tau_valid !== 1'b1 || tau_first !== 1'b0 || tau_error !== item.error)
+        fail($sformatf("%s: event %0d second word: valid %b first %b error %b, expected 1 0 %b",
+                       test_name, item.number, tau_valid, tau_first, tau_error, item.error));
+      matched = 0;
+      foreach (item.matching_seconds[index])
+        if (item.matching_seconds[index] === tau_data)
+          matched = 1;
+      if (!matched)
+        fail($sformatf("%s: event %0d second word\n  got     %s\n  expected%s",
+                       test_name, item.number, describe_taus(tau_data), describe_taus(item.matching_seconds[0])));
+      events_checked++;
+      if (item.error)
+        error_events_checked++;
+      for (int slot = 0; slot < 4; slot++)
+        taus_checked += tau_data[32 * slot] + item.first_options[0][32 * slot];
+      if (item.first_options.size() > most_options)
+        most_options = item.first_options.size();
+    end else if (tau_valid !== 1'b0 || tau_first !== 1'b0 || tau_error !== 1'b0 || tau_data !== '0) begin
+      fail($sformatf("%s: no output due, but valid %b first %b error %b data%s",
+                     test_name, tau_valid, tau_first, tau_error, describe_taus(tau_data)));
+    end
+  endfunction
+
+  // COUNTER READS
+
+  // A counter read is judged once every event that was running at the read has settled.
+  function automatic void settle_counter_reads(bit all);
+    while (counter_reads.size() > 0 && (all || counter_reads[0].done + SETTLE < edge_count)) begin
+      counter_read_t item;
+      counter_model  counter;
+      longint        low;
+      longint        high;
+      item = counter_reads.pop_front();
+      case (item.kind)
+        KIND_EVENTS: counter = event_counter;
+        KIND_OVERFLOWS: counter = overflow_counter;
+        default: counter = framing_counter;
+      endcase
+      counter.bounds(item.request, item.done, item.cleared_request, item.cleared_done, low, high);
+      if (longint'(item.value) < low || longint'(item.value) > high)
+        fail($sformatf("%s: %s read %0d between edges %0d and %0d, expected %0d to %0d", test_name, counter.name,
+                       item.value, item.request, item.done, low, high));
+    end
+  endfunction
+
+  // REGISTER PORT CHECKER
+
+  int unsigned port_high_edges = 0;
+  int unsigned port_low_edges = 0;
+  int unsigned request_low_edges = 0;
+  bit          register_checks_on = 0;
+  logic        previous_ack = 1'b0;
+  logic        previous_req = 1'b0;
+  logic [31:0] previous_rdata = '0;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      port_low_edges++;
+      port_high_edges = 0;
+      if (register_checks_on && port_low_edges >= 2 && (reg_ack !== 1'b0 || reg_rdata !== '0))
+        fail($sformatf("%s: port in reset with reg_ack %b reg_rdata %08h", test_name, reg_ack, reg_rdata));
+    end else begin
+      port_low_edges = 0;
+      port_high_edges++;
+      if (register_checks_on && port_high_edges >= 2)
+        check_port();
+    end
+    previous_ack = reg_ack;
+    previous_req = reg_req;
+    previous_rdata = reg_rdata;
+  end
+
+  function automatic void check_port();
+    bit ack_rose;
+    ack_rose = (reg_ack === 1'b1 && previous_ack === 1'b0);
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+      fail($sformatf("%s: reg_ack is %b", test_name, reg_ack));
+    if (ack_rose && previous_req !== 1'b1)
+      fail($sformatf("%s: reg_ack rose without a request", test_name));
+    if (ack_rose && port_high_edges <= 7)
+      fail($sformatf("%s: reg_ack at edge %0d after reg_rst_n, before the port may take a request",
+                     test_name, port_high_edges));
+    if (reg_rdata !== previous_rdata && !ack_rose)
+      fail($sformatf("%s: reg_rdata changed from %08h to %08h without a rising reg_ack",
+                     test_name, previous_rdata, reg_rdata));
+    if (reg_ack === 1'b0 && previous_ack === 1'b1 && previous_req !== 1'b0)
+      fail($sformatf("%s: reg_ack fell while reg_req was high", test_name));
+    if (reg_ack === 1'b1 && previous_req === 1'b0)
+      request_low_edges++;
+    else
+      request_low_edges = 0;
+    if (request_low_edges > ACK_RELEASE_EDGES)
+      fail($sformatf("%s: reg_ack still high %0d edges after reg_req fell", test_name, request_low_edges));
+  endfunction
+
+  // REGISTER MASTER
+
+  function automatic register_kind_t register_kind(logic [15:0] address);
+    case (address)
+      ADDRESS_ID: return KIND_ID;
+      ADDRESS_SEED: return KIND_SEED;
+      ADDRESS_MERGE: return KIND_MERGE;
+      ADDRESS_EVENTS: return KIND_EVENTS;
+      ADDRESS_OVERFLOWS: return KIND_OVERFLOWS;
+      ADDRESS_FRAMING: return KIND_FRAMING;
+      ADDRESS_STAGING: return KIND_STAGING;
+      default: ;
+    endcase
+    if (address >= ADDRESS_LUT && address < ADDRESS_LUT + 16'h0200)
+      return address[0] ? KIND_LUT_COMMIT : KIND_LUT_LOW;
+    if (address >= ADDRESS_READBACK && int'((address - ADDRESS_READBACK) >> 9) < lanes)
+      return KIND_READBACK;
+    return KIND_UNMAPPED;
+  endfunction
+
+  task automatic raise_request(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output longint request_edge);
+    @(posedge reg_clk);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= write ? data : 32'h0;
+    reg_req <= 1'b1;
+    request_edge = edge_count;
+  endtask
+
+  // Read data is taken on the edge that first sees reg_ack high.
+  task automatic wait_acknowledge(input string what, output logic [31:0] read_data, output bit acknowledged,
+                                  output longint done_edge);
+    int waited;
+    read_data = 'x;
+    acknowledged = 0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1)
+        break;
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        acknowledged = 1;
+        break;
+      end
+      if (rst_n === 1'b1)
+        waited++;
+      if (waited > REGISTER_TIMEOUT) begin
+        fail($sformatf("%s: %s: no reg_ack within %0d reg_clk cycles", test_name, what, REGISTER_TIMEOUT));
+        break;
+      end
+    end
+    done_edge = edge_count;
+  endtask
+
+  task automatic release_request(input bit acknowledged);
+    int waited;
+    reg_req <= 1'b0;
+    if (acknowledged) begin
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (reg_ack === 1'b1 && reg_rst_n === 1'b1 && waited <= ACK_RELEASE_EDGES + 1);
+    end
+  endtask
+
+  task automatic complete_request(input string what, output logic [31:0] read_data, output bit acknowledged,
+                                  output longint done_edge);
+    wait_acknowledge(what, read_data, acknowledged, done_edge);
+    release_request(acknowledged);
+  endtask
+
+  // History records go in when reg_req rises, so events that start while the access is
+  // in flight see it as possible.
+  function automatic int note_write_request(logic [15:0] address, logic [31:0] data, longint request_edge);
+    case (register_kind(address))
+      KIND_SEED: return thresholds.push(data[8:0], merge_register, request_edge, NEVER);
+      KIND_MERGE: return thresholds.push(seed_register, data[12:0], request_edge, NEVER);
+      KIND_LUT_COMMIT: return luts.push(address[8:1], {data, staging_register}, request_edge, NEVER);
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic void note_write_done(logic [15:0] address, logic [31:0] data, int record,
+                                          longint request_edge, longint done_edge);
+    register_kind_t kind;
+    bit repeated;
+    kind = register_kind(address);
+
+    // An access cut by a core reset is performed again after the release
+    repeated = (core_reset_edge > request_edge);
+    if (repeated) begin
+      request_edge = core_release_edge;
+      if (record >= 0 && kind == KIND_LUT_COMMIT)
+        luts.acknowledge(record, core_reset_edge);
+      else if (record >= 0)
+        thresholds.acknowledge(record, core_reset_edge);
+    end
+
+    case (kind)
+      KIND_SEED: seed_register = data[8:0];
+      KIND_MERGE: merge_register = data[12:0];
+      KIND_STAGING, KIND_LUT_LOW: staging_register = data;
+      KIND_LUT_COMMIT: begin
+        lut_register[address[8:1]] = {data, staging_register};
+        lut_register_known[address[8:1]] = 1;
+      end
+      KIND_OVERFLOWS: overflow_counter.clear(request_edge, done_edge);
+      KIND_FRAMING: framing_counter.clear(request_edge, done_edge);
+      default: ;
+    endcase
+
+    if (record < 0)
+      return;
+    if (repeated && kind == KIND_LUT_COMMIT)
+      void'(luts.push(address[8:1], {data, staging_register}, request_edge, done_edge));
+    else if (repeated)
+      void'(thresholds.push(seed_register, merge_register, request_edge, done_edge));
+    else if (kind == KIND_LUT_COMMIT)
+      luts.acknowledge(record, done_edge);
+    else
+      thresholds.acknowledge(record, done_edge);
+  endfunction
+
+  // A LUT access may wait one event frame on top of the handshake, taken as twelve reg_clk cycles.
+  function automatic void check_lut_wait(string what, longint request_edge, longint done_edge, bit acknowledged);
+    longint limit;
+    limit = 168 + longint'(12.0 * 10.0 / period_ns);
+    if (acknowledged && core_reset_edge < request_edge && done_edge - request_edge > limit)
+      fail($sformatf("%s: LUT %s took %0d clk cycles, more than %0d", test_name, what, done_edge - request_edge, limit));
+  endfunction
+
+  // A write that reg_rst_n cuts short is taken to complete in the core without reg_ack.
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data,
+                                output bit acknowledged, output longint done_edge);
+    longint      request_edge;
+    logic [31:0] read_data;
+    int          record;
+    raise_request(1'b1, address, data, request_edge);
+    record = note_write_request(address, data, request_edge);
+    complete_request($sformatf("write %04h", address), read_data, acknowledged, done_edge);
+    writes_done++;
+    if (register_kind(address) == KIND_LUT_COMMIT)
+      check_lut_wait("commit", request_edge, done_edge, acknowledged);
+    if (acknowledged && read_data !== 32'h0)
+      fail($sformatf("%s: write %04h returned reg_rdata %08h", test_name, address, read_data));
+    note_write_done(address, data, record, request_edge, acknowledged ? done_edge : done_edge + SETTLE);
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    bit     acknowledged;
+    longint done_edge;
+    register_write(address, data, acknowledged, done_edge);
+    if (!acknowledged)
+      fail($sformatf("%s: write %04h not acknowledged", test_name, address));
+  endtask
+
+  function automatic void check_read(logic [15:0] address, logic [31:0] value, longint request_edge, longint done_edge);
+    register_kind_t kind;
+    logic [31:0] expected;
+    bit known;
+    kind = register_kind(address);
+    known = 1;
+    case (kind)
+      KIND_ID: expected = ID_VALUE;
+      KIND_SEED: expected = seed_register;
+      KIND_MERGE: expected = merge_register;
+      KIND_STAGING: expected = staging_register;
+      KIND_READBACK: begin
+        int unsigned entry;
+        entry = (address - ADDRESS_READBACK) & 16'h01ff;
+        known = lut_register_known[entry >> 1];
+        expected = entry[0] ? lut_register[entry >> 1][63:32] : lut_register[entry >> 1][31:0];
+      end
+      KIND_EVENTS, KIND_OVERFLOWS, KIND_FRAMING: begin
+        counter_read_t item;
+        counter_model  counter;
+        counter = (kind == KIND_EVENTS) ? event_counter : (kind == KIND_OVERFLOWS) ? overflow_counter : framing_counter;
+        item.cleared_request = counter.clear_request;
+        item.cleared_done = counter.clear_done;
+        item.kind = kind;
+        item.value = value;
+        item.request = (core_reset_edge > request_edge) ? core_release_edge : request_edge;
+        item.done = done_edge;
+        counter_reads.push_back(item);
+        reads_checked++;
+        return;
+      end
+      KIND_UNMAPPED: expected = 32'h0;
+      default: known = 0;
+    endcase
+    reads_checked++;
+    if (!known)
+      fail($sformatf("%s: read %04h has no expected value in this bench", test_name, address));
+    else if (value !== expected)
+      fail($sformatf("%s: read %04h returned %08h, expected %08h", test_name, address, value, expected));
+  endfunction
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    longint request_edge;
+    longint done_edge;
+    bit     acknowledged;
+    raise_request(1'b0, address, 32'h0, request_edge);
+    complete_request($sformatf("read %04h", address), value, acknowledged, done_edge);
+    if (register_kind(address) == KIND_READBACK)
+      check_lut_wait("readback", request_edge, done_edge, acknowledged);
+    if (!acknowledged)
+      fail($sformatf("%s: read %04h not acknowledged", test_name, address));
+    else
+      check_read(address, value, request_edge, done_edge);
+  endtask
+
+  task automatic check_register(input logic [15:0] address);
+    logic [31:0] value;
+    read_register(address, value);
+  endtask
+
+  task automatic check_counters();
+    check_register(ADDRESS_EVENTS);
+    check_register(ADDRESS_OVERFLOWS);
+    check_register(ADDRESS_FRAMING);
+  endtask
+
+  // LUT LOADING
+
+  bit lut_used [LUT_ENTRIES];
+
+  initial begin
+    foreach (lut_used[entry])
+      lut_used[entry] = 0;
+  end
+
+  function automatic void plan_lut(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold);
+    tau_candidate_t candidates [$];
+    int unsigned overflow_count;
+    model.find_candidates(item.words, seed_threshold, merge_threshold, lanes, candidates, overflow_count);
+    foreach (candidates[index])
+      lut_used[candidates[index].lut_address] = 1;
+  endfunction
+
+  // The staging word goes through the alias on odd entries, to cover both addresses.
+  task automatic load_entry(input int unsigned entry, input lut_entry_t value);
+    if (staging_register !== value[31:0])
+      write_register(entry[0] ? ADDRESS_LUT + 16'(2 * entry) : ADDRESS_STAGING, value[31:0]);
+    write_register(ADDRESS_LUT + 16'(2 * entry + 1), value[63:32]);
+  endtask
+
+  task automatic load_lut(input int unsigned version);
+    for (int entry = 0; entry < LUT_ENTRIES; entry++)
+      if (lut_used[entry] && !(lut_register_known[entry] && lut_register[entry] === lut_value(entry, version)))
+        load_entry(entry, lut_value(entry, version));
+  endtask
+
+  // TEST HELPERS
+
+  task automatic wait_clocks(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    while (drive_queue.size() > 0 || in_flight || pending_outputs.size() > 0)
+      @(posedge clk);
+    wait_clocks(20);
+  endtask
+
+  // Returns once the monitor has seen event number (counted from power-up) reach the cycle
+  task automatic wait_event_cycle(int unsigned number, int cycle);
+    while (!(events_accepted > number || (events_accepted == number && edge_count - event_start >= cycle)))
+      @(posedge clk);
+  endtask
+
+  function automatic bit model_candidate(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold,
+                                         int half, int row, int eta, output tau_candidate_t found);
+    tau_candidate_t candidates [$];
+    int unsigned overflow_count;
+    model.find_candidates(item.words, seed_threshold, merge_threshold, lanes, candidates, overflow_count);
+    foreach (candidates[index])
+      if (candidates[index].half == half && candidates[index].phi == wrap_row(row) && candidates[index].eta == eta) begin
+        found = candidates[index];
+        return 1;
+      end
+    found = '{default: 0};
+    return 0;
+  endfunction
+
+  // Hand-worked expectations that the model must meet before its output is trusted
+  function automatic void expect_seed(tower_event item, int half, int row, int eta, bit present, string what);
+    tau_candidate_t found;
+    if (model_candidate(item, seed_register, merge_register, half, row, eta, found) != present)
+      fail($sformatf("%s: model %s a seed at half %0d row %0d eta %0d (%s)", test_name,
+                     present ? "misses" : "finds", half, row, eta, what));
+  endfunction
+
+  function automatic void expect_candidate(tower_event item, int half, int row, int eta, int unsigned secondary,
+                                           int unsigned single_et, int unsigned merged_et, bit merged, string what);
+    tau_candidate_t found;
+    if (!model_candidate(item, seed_register, merge_register, half, row, eta, found))
+      fail($sformatf("%s: model misses the seed of %s", test_name, what));
+    else if (found.secondary != secondary || found.single_et != single_et || found.merged_et != merged_et ||
+             found.merged != merged)
+      fail($sformatf("%s: model gives %s secondary %0d single %0d merged %0d (flag %0d), expected %0d %0d %0d (%0d)",
+                     test_name, what, found.secondary, found.single_et, found.merged_et, found.merged,
+                     secondary, single_et, merged_et, merged));
+  endfunction
+
+  function automatic void expect_isolation(tower_event item, int half, int row, int eta, int unsigned isolation,
+                                           string what);
+    tau_candidate_t found;
+    if (!model_candidate(item, seed_register, merge_register, half, row, eta, found))
+      fail($sformatf("%s: model misses the seed of %s", test_name, what));
+    else if (found.isolation != isolation)
+      fail($sformatf("%s: model gives %s isolation %0d, expected %0d", test_name, what, found.isolation, isolation));
+  endfunction
+
+  // POWER-UP
+
+  // Both resets fall before the first clock edge, so their synchronisers see an asserting edge.
+  task automatic power_up();
+    logic [31:0] value;
+    #0.1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_clocks(4);
+    output_checks_on = 1;
+    register_checks_on = 1;
+    wait_clocks(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    read_register(ADDRESS_ID, value);
+    if (value[31:8] == ID_VALUE[31:8] && value[7:0] >= 3 && value[7:0] <= 6)
+      lanes = value[7:0];
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    tower_event  events [$];
+    bench_random random;
+    random = new(seed);
+    idle_noise = 0;
+
+    for (int number = 0; number < 12; number++) begin
+      tower_event item;
+      int taus;
+      item = new();
+      taus = random.range(3, 6);
+      for (int tau = 0; tau < taus; tau++) begin
+        int half, row, eta;
+        half = random.below(2);
+        row = random.below(ROWS);
+        eta = random.below(ETAS);
+        item.add_cluster(random, half, row, eta, random.range(24, 320));
+        if (random.chance(30)) begin
+          int step;
+          step = random.chance(50) ? 2 : 0;
+          item.add_cluster(random, half, row + 2, eta + step, random.range(12, 90));
+        end
+      end
+      item.add_noise(random, 25, 7);
+      item.add_noise(random, 2, 24);
+      item.pack();
+      plan_lut(item, seed_register, merge_register);
+      events.push_back(item);
+    end
+    load_lut(0);
+
+    foreach (events[index])
+      push_event(events[index], 156);
+    wait_idle();
+    check_counters();
+    wait_clocks(SETTLE);
+
+    begin
+      real mean;
+      int  worst;
+      worst = 0;
+      foreach (last_word_edges[index])
+        if (index < first_word_edges.size() && first_word_edges[index] - last_word_edges[index] > worst)
+          worst = int'(first_word_edges[index] - last_word_edges[index]);
+      if (first_word_edges.size() != events.size()) begin
+        fail($sformatf("%s: %0d first output words for %0d events", test_name, first_word_edges.size(), events.size()));
+        mean = 0.0;
+      end else begin
+        mean = real'(first_word_edges[$] - first_word_edges[0]) / real'(first_word_edges.size() - 1);
+      end
+      if (mean == $floor(mean))
+        $display("FIGURE event_cycles %0d", int'(mean));
+      else
+        $display("FIGURE event_cycles %.2f", mean);
+      $display("FIGURE latency_cycles %0d", worst);
+    end
+  endtask
+
+  // Ties in the seed finder, secondaries and sorter
+  task automatic test_ties();
+    tower_event  first_event;
+    tower_event  second_event;
+    tower_event  third_event;
+    first_event = new();
+    second_event = new();
+    third_event = new();
+
+    // Equal towers at eta 0 of both halves
+    first_event.set(0, 10, 0, 60, 3);
+    first_event.set(1, 10, 0, 60, 5);
+    first_event.set(0, 50, 0, 75);
+    first_event.set(1, 50, 0, 75);
+    first_event.set(0, 51, 1, 20);
+    first_event.set(1, 49, 1, 20);
+
+    for (int half = 0; half < 2; half++) begin
+      int left;
+      left = (half == 0) ? 1 : -1;
+      // Vertical pair
+      first_event.set(half, 20, 10, 50);
+      first_event.set(half, 21, 10, 50);
+      // Horizontal pair
+      first_event.set(half, 30, 14, 45);
+      first_event.set(half, 30, 14 + left, 45);
+      // Diagonal pairs
+      first_event.set(half, 40, 6, 55);
+      first_event.set(half, 41, 7, 55);
+      first_event.set(half, 40, 20, 55);
+      first_event.set(half, 41, 19, 55);
+      // Equal right and lower neighbours
+      first_event.set(half, 60, 18, 70);
+      first_event.set(half, 60, 18 - left, 70);
+      first_event.set(half, 59, 17, 70);
+      first_event.set(half, 59, 18, 70);
+      first_event.set(half, 59, 19, 70);
+    end
+    first_event.pack();
+
+    expect_seed(first_event, 0, 10, 0, 1, "eta zero, half 0");
+    expect_seed(first_event, 1, 10, 0, 0, "eta zero, half 1");
+    expect_seed(first_event, 0, 50, 0, 1, "eta zero with upper neighbours, half 0");
+    expect_seed(first_event, 1, 50, 0, 0, "eta zero with upper neighbours, half 1");
+    for (int half = 0; half < 2; half++) begin
+      int left;
+      left = (half == 0) ? 1 : -1;
+      expect_seed(first_event, half, 21, 10, 1, "upper of a vertical pair");
+      expect_seed(first_event, half, 20, 10, 0, "lower of a vertical pair");
+      expect_seed(first_event, half, 30, 14 + left, 1, "left of a horizontal pair");
+      expect_seed(first_event, half, 30, 14, 0, "right of a horizontal pair");
+      expect_seed(first_event, half, 41, 7, 1, "upper of a diagonal pair");
+      expect_seed(first_event, half, 40, 6, 0, "lower of a diagonal pair");
+      expect_seed(first_event, half, 41, 19, 1, "upper of an anti-diagonal pair");
+      expect_seed(first_event, half, 40, 20, 0, "lower of an anti-diagonal pair");
+      expect_seed(first_event, half, 60, 18, 1, "centre with equal right and lower neighbours");
+    end
+
+    // Equal secondaries above and below, left and right
+    for (int half = 0; half < 2; half++) begin
+      int left;
+      left = (half == 0) ? 1 : -1;
+      second_event.set(half, 20, 12, 100);
+      for (int step = -1; step <= 1; step++) begin
+        second_event.set(half, 21, 12 + step, 30);
+        second_event.set(half, 19, 12 + step, 10);
+      end
+      second_event.set(half, 22, 12, 40);
+      second_event.set(half, 18, 12, 40);
+      second_event.set(half, 17, 12, 60);
+
+      second_event.set(half, 45, 12, 100);
+      second_event.set(half, 44, 12 + left, 10);
+      second_event.set(half, 45, 12 + left, 20);
+      second_event.set(half, 46, 12 + left, 10);
+      for (int row = 44; row <= 46; row++)
+        second_event.set(half, row, 12 - left, 5);
+      second_event.set(half, 45, 12 + 2 * left, 40);
+      second_event.set(half, 45, 12 - 2 * left, 40);
+      second_event.set(half, 45, 12 - 3 * left, 25);
+    end
+    second_event.pack();
+    for (int half = 0; half < 2; half++) begin
+      expect_candidate(second_event, half, 20, 12, 0, 220, 260, 1, "equal secondaries above and below");
+      expect_candidate(second_event, half, 45, 12, 2, 155, 195, 1, "equal secondaries left and right");
+    end
+
+    // Twelve equal taus for eight places
+    for (int index = 0; index < 6; index++) begin
+      int row;
+      row = (index == 0) ? 1 : 12 * index;
+      third_event.set(0, row, 9, 80);
+      third_event.set(1, row, 9, 80);
+      third_event.set(0, row, 16, 40);
+      third_event.set(0, row, 24, 40);
+    end
+    third_event.pack();
+
+    plan_lut(first_event, seed_register, merge_register);
+    plan_lut(second_event, seed_register, merge_register);
+    plan_lut(third_event, seed_register, merge_register);
+    load_lut(7);
+    load_entry(8 * 9 + energy_bin(80), {32'h0, 10'd100, 10'd0, 12'd256});
+    load_entry(8 * 16 + energy_bin(40), 64'h0);
+    load_entry(8 * 24 + energy_bin(40), 64'h0);
+
+    // Tie at the eighth place
+    begin
+      tau_candidate_t candidates [$];
+      event_result_t  result;
+      lut_entry_t     contents [LUT_ENTRIES];
+      bit             known [LUT_ENTRIES];
+      int             equal;
+      int             shown;
+      luts.contents_after(luts.records.size(), contents, known);
+      result = model.run_event(third_event.words, seed_register, merge_register, lanes, contents, candidates);
+      equal = 0;
+      shown = 0;
+      foreach (candidates[index])
+        if (candidates[index].calibrated == result.second_word[127:116])
+          equal++;
+      for (int slot = 0; slot < 4; slot++) begin
+        shown += (result.first_word[32 * slot + 20 +: 12] == result.second_word[127:116]);
+        shown += (result.second_word[32 * slot + 20 +: 12] == result.second_word[127:116]);
+      end
+      if (equal <= shown || result.second_word[96] !== 1'b1)
+        fail($sformatf("%s: no tie at the eighth place (%0d candidates at its ET, %0d shown)", test_name, equal, shown));
+    end
+
+    push_event(first_event, 156);
+    push_event(second_event, 160);
+    push_event(third_event, 168);
+    push_event(first_event, 156);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Eta edges, phi wrap and replayed rows
+  task automatic test_edges();
+    tower_event  edge_event;
+    tower_event  copy_event;
+    tower_event  wrap_event;
+    tower_event  next_event;
+    tower_event  replay_event;
+    bench_random random;
+    random = new(seed);
+    edge_event = new();
+    next_event = new();
+    replay_event = new();
+
+    // Half 0 at eta 0 over slots 1 to 3
+    edge_event.set(0, 8, 0, 90);
+    edge_event.set(0, 8, 1, 20);
+    edge_event.set(1, 8, 0, 40);
+    edge_event.set(1, 8, 1, 35);
+    edge_event.set(1, 8, 2, 30);
+    edge_event.set(1, 8, 3, 25);
+    edge_event.set(1, 7, 1, 50);
+    edge_event.set(1, 9, 2, 45);
+    // Half 1 at eta 0 over half 0
+    edge_event.set(1, 20, 0, 100);
+    edge_event.set(0, 20, 0, 60);
+    edge_event.set(0, 21, 1, 40);
+    // Merge across eta zero
+    edge_event.set(1, 12, 1, 120);
+    edge_event.set(1, 11, 1, 10);
+    edge_event.set(1, 13, 1, 10);
+    for (int row = 11; row <= 13; row++) begin
+      edge_event.set(0, row, 0, 60);
+      edge_event.set(0, row, 1, 50);
+    end
+    // Eta 1 and 2 in both halves
+    edge_event.set(0, 30, 1, 80);
+    edge_event.set(1, 30, 2, 85);
+    edge_event.set(1, 31, 0, 33);
+    edge_event.set(0, 29, 0, 44);
+    edge_event.set(0, 40, 2, 70);
+    edge_event.set(1, 40, 1, 75);
+    edge_event.set(1, 42, 0, 66);
+    // Outer edge
+    for (int half = 0; half < 2; half++) begin
+      edge_event.set(half, 50, 27, 95);
+      edge_event.set(half, 50, 26, 40);
+      edge_event.set(half, 51, 25, 50);
+      edge_event.set(half, 56, 26, 88);
+      edge_event.set(half, 57, 27, 30);
+      edge_event.set(half, 55, 24, 62);
+      edge_event.set(half, 62, 25, 77);
+      edge_event.set(half, 62, 27, 60);
+      edge_event.set(half, 64, 26, 41);
+    end
+    edge_event.pack();
+    expect_seed(edge_event, 0, 8, 0, 1, "half 0 eta 0 over slot 3");
+    expect_seed(edge_event, 1, 8, 0, 0, "half 1 eta 0 under half 0");
+    expect_seed(edge_event, 1, 20, 0, 1, "half 1 eta 0 over half 0");
+    expect_seed(edge_event, 0, 20, 0, 0, "half 0 eta 0 under half 1");
+    expect_seed(edge_event, 0, 50, 27, 1, "outer edge, half 0");
+    expect_seed(edge_event, 1, 50, 27, 1, "outer edge, half 1");
+    expect_candidate(edge_event, 1, 12, 1, 2, 140, 470, 1, "merge across eta zero");
+
+    // The design must read the copies in the word itself and never slot 0.
+    copy_event = new();
+    copy_event.et = edge_event.et;
+    copy_event.em = edge_event.em;
+    copy_event.pack();
+    for (int row = 0; row < ROWS; row++)
+      for (int half = 0; half < 2; half++)
+        copy_event.set_slot(half, row, 0, 511, 7);
+    copy_event.set_slot(1, 20, 3, 150);
+    copy_event.set_slot(0, 8, 3, 95);
+    copy_event.set_slot(1, 12, 2, 0);
+    copy_event.set_slot(1, 12, 1, 90);
+    copy_event.set_slot(0, 30, 2, 140);
+    copy_event.set_slot(1, 31, 3, 60);
+    expect_seed(edge_event, 1, 31, 0, 1, "half 1 eta 0 alone");
+    expect_seed(copy_event, 1, 31, 0, 0, "half 1 eta 0 under its own copy");
+    expect_seed(copy_event, 1, 20, 0, 0, "half 1 eta 0 under its own copy");
+    expect_seed(copy_event, 0, 8, 0, 0, "half 0 eta 0 under its own copy");
+
+    // Phi wrap
+    wrap_event = new();
+    for (int half = 0; half < 2; half++) begin
+      wrap_event.set(half, 71, 10, 120);
+      wrap_event.set(half, 0, 10, 100);
+      wrap_event.set(half, 1, 10, 90);
+      wrap_event.set(half, 70, 9, 60);
+      wrap_event.set(half, 0, 20, 110);
+      wrap_event.set(half, 71, 20, 110);
+      wrap_event.set(half, 2, 21, 45);
+      wrap_event.set(half, 69, 19, 38);
+      wrap_event.set(half, 1, 4, 80);
+      wrap_event.set(half, 2, 15, 70);
+      wrap_event.set(half, 69, 24, 60);
+      wrap_event.set(half, 70, 3, 50);
+      wrap_event.set(half, 68, 3, 35);
+    end
+    wrap_event.add_noise(random, 30, 9);
+    wrap_event.pack();
+    expect_seed(wrap_event, 0, 0, 20, 1, "row 0 over an equal row 71");
+    expect_seed(wrap_event, 0, 71, 20, 0, "row 71 under an equal row 0");
+    expect_seed(wrap_event, 1, 71, 10, 1, "row 71 with row 0 above");
+
+    // Different rows 0 to 5 in the next event
+    for (int row = 0; row < 6; row++) begin
+      next_event.add_cluster(random, 0, row, 4 * row + 2, 150 + 10 * row);
+      next_event.add_cluster(random, 1, row, 25 - 4 * row, 140 + 10 * row);
+    end
+    next_event.add_noise(random, 20, 12);
+    next_event.pack();
+
+    // Seeds in every row 0 to 5 of both halves
+    for (int row = 0; row < 6; row++)
+      for (int index = 0; index < 3; index++) begin
+        replay_event.add_cluster(random, 0, row, 3 + 9 * index + row % 3, random.range(40, 200));
+        replay_event.add_cluster(random, 1, row, 2 + 9 * index + (row + 1) % 3, random.range(40, 200));
+      end
+    replay_event.add_cluster(random, 0, 66, 12, 90);
+    replay_event.add_cluster(random, 1, 67, 7, 95);
+    replay_event.pack();
+
+    plan_lut(edge_event, seed_register, merge_register);
+    plan_lut(copy_event, seed_register, merge_register);
+    plan_lut(wrap_event, seed_register, merge_register);
+    plan_lut(next_event, seed_register, merge_register);
+    plan_lut(replay_event, seed_register, merge_register);
+    load_lut(3);
+
+    push_event(edge_event, 156);
+    push_event(copy_event, 156);
+    push_event(wrap_event, 156);
+    push_event(next_event, 156);
+    push_event(replay_event, 156);
+    push_event(wrap_event, 156);
+    push_event(replay_event, 156);
+    push_event(next_event, 170);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Saturated merges and calibration limits
+  task automatic test_merge();
+    tower_event  merge_event;
+    tower_event  bright_event;
+    tower_event  candidate_events [$];
+    bench_random random;
+    int          hits [string];
+    random = new(seed);
+    merge_event = new();
+
+    // Diagonal merge of 17 towers to 8683
+    merge_event.set(0, 20, 10, 511);
+    for (int eta = 9; eta <= 11; eta++) begin
+      merge_event.set(0, 21, eta, 510);
+      merge_event.set(0, 19, eta, 511);
+    end
+    merge_event.set(0, 20, 11, 510);
+    merge_event.set(0, 20, 9, 511);
+    for (int row = 17; row <= 18; row++)
+      for (int eta = 7; eta <= 9; eta++)
+        merge_event.set(0, row, eta, 511);
+    merge_event.set(0, 19, 7, 511);
+    merge_event.set(0, 19, 8, 511);
+
+    // Straight merge in half 1 to 7661
+    merge_event.set(1, 50, 15, 511);
+    for (int eta = 14; eta <= 16; eta++) begin
+      merge_event.set(1, 51, eta, 510);
+      for (int row = 47; row <= 49; row++)
+        merge_event.set(1, row, eta, 511);
+    end
+    merge_event.set(1, 50, 14, 510);
+    merge_event.set(1, 50, 16, 511);
+
+    // A seed in a 7 x 7 block of 510
+    for (int row = 37; row <= 43; row++)
+      for (int eta = 17; eta <= 23; eta++)
+        merge_event.set(0, row, eta, 510);
+    merge_event.set(0, 40, 20, 511);
+
+    // Lone seeds of 256 for isolation at equality
+    for (int index = 0; index < 2; index++) begin
+      int row;
+      int eta;
+      row = (index == 0) ? 60 : 10;
+      eta = (index == 0) ? 6 : 12;
+      merge_event.set(1, row, eta, 256);
+      for (int dr = -3; dr <= 3; dr += 3)
+        for (int de = -3; de <= 3; de += 3)
+          if (dr != 0 || de != 0)
+            merge_event.set(1, row + dr, eta + de, 12);
+    end
+
+    // Faint seeds for the clamped entries
+    merge_event.set(0, 30, 3, 40);
+    merge_event.set(1, 33, 24, 22);
+    merge_event.pack();
+
+    expect_candidate(merge_event, 0, 20, 10, 7, 4595, 8683, 1, "diagonal merge of saturated towers");
+    expect_candidate(merge_event, 1, 50, 15, 1, 4595, 7661, 1, "straight merge of saturated towers");
+    expect_candidate(merge_event, 0, 40, 20, 0, 4591, 7651, 1, "seed in a block of 510");
+    expect_isolation(merge_event, 0, 40, 20, 17340, "seed in a block of 510");
+    expect_isolation(merge_event, 1, 60, 6, 96, "lone seed of 256");
+    expect_candidate(merge_event, 1, 60, 6, 0, 256, 268, 0, "lone seed of 256");
+    candidate_events.push_back(merge_event);
+
+    // Bright clusters, many above 1024 once merged
+    for (int number = 0; number < 3; number++) begin
+      bright_event = new();
+      for (int tau = 0; tau < 10; tau++) begin
+        int half, row, eta, step;
+        half = random.below(2);
+        row = random.below(ROWS);
+        eta = random.below(ETAS);
+        bright_event.add_cluster(random, half, row, eta, random.range(300, 511));
+        step = random.chance(50) ? 2 : -2;
+        bright_event.add_cluster(random, half, row - 2, eta + step, random.range(200, 450));
+      end
+      bright_event.add_noise(random, 40, 30);
+      bright_event.pack();
+      candidate_events.push_back(bright_event);
+    end
+
+    foreach (candidate_events[index])
+      plan_lut(candidate_events[index], seed_register, merge_register);
+    load_lut(4);
+
+    // Saturation, clamping and isolation at equality
+    load_entry(8 * 10 + 7, {10'd64, 10'h1ff, 12'hfff, 32'h0000_0000});
+    load_entry(8 * 15 + 7, {10'd64, 10'h200, 12'h080, 32'h0000_0000});
+    load_entry(8 * 6 + 5, {32'h0000_0000, 10'd96, 10'd0, 12'd256});
+    load_entry(8 * 12 + 5, {32'h0000_0000, 10'd95, 10'd0, 12'd256});
+    load_entry(8 * 3 + energy_bin(40), {32'h0000_0000, 10'd50, 10'h200, 12'd256});
+    load_entry(8 * 24 + energy_bin(22), {32'h0000_0000, 10'd50, 10'h3f0, 12'd300});
+
+    // Calibration cases reached
+    foreach (candidate_events[number]) begin
+      tau_candidate_t candidates [$];
+      event_result_t  result;
+      lut_entry_t     contents [LUT_ENTRIES];
+      bit             known [LUT_ENTRIES];
+      luts.contents_after(luts.records.size(), contents, known);
+      result = model.run_event(candidate_events[number].words, seed_register, merge_register, lanes, contents, candidates);
+      foreach (candidates[index]) begin
+        if (candidates[index].raw >= 1024)
+          hits["bin 7"] = 1;
+        if (candidates[index].calibrated == 4095)
+          hits["saturated ET"] = 1;
+        if (candidates[index].calibrated == 0)
+          hits["clamped ET"] = 1;
+        if (candidates[index].merged_et >= 8192)
+          hits["merged ET above 13 bits"] = 1;
+        if (candidates[index].isolated && longint'(candidates[index].isolation) * 256 ==
+            longint'(contents[candidates[index].lut_address][31:22]) * candidates[index].raw && !candidates[index].merged)
+          hits["isolation at equality"] = 1;
+        if (candidates[index].isolation > 16384)
+          hits["isolation above 14 bits"] = 1;
+      end
+    end
+    if (hits.size() != 6)
+      fail($sformatf("%s: the events reach only %0d of the 6 calibration cases", test_name, hits.size()));
+
+    foreach (candidate_events[index])
+      push_event(candidate_events[index], 156);
+    push_event(merge_event, 160);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Seed overflow and its count
+  task automatic test_overflow();
+    tower_event  row_event;
+    tower_event  dense_events [$];
+    tau_candidate_t candidates [$];
+    int unsigned overflow_count;
+    int unsigned expected_overflows;
+    bench_random random;
+    random = new(seed);
+    row_event = new();
+
+    for (int eta = 0; eta < ETAS; eta += 2)
+      row_event.set(0, 10, eta, 30 + 9 * eta);
+    for (int index = 0; index < lanes; index++)
+      row_event.set(1, 10, 3 + 6 * index, 50 + 20 * index);
+    for (int index = 0; index <= lanes; index++)
+      row_event.set(1, 30, 1 + 5 * index, 90 - 10 * index);
+    for (int index = 0; index < 6; index++)
+      row_event.set(0, 0, 2 + 4 * index, 60 + 25 * index);
+    for (int index = 0; index < 8; index++)
+      row_event.set(0, 69, 1 + 3 * index, 45 + 15 * index);
+    row_event.pack();
+    model.find_candidates(row_event.words, seed_register, merge_register, lanes, candidates, overflow_count);
+    expected_overflows = (14 - lanes) + 1 + (6 - lanes) + (8 - lanes);
+    if (overflow_count != expected_overflows)
+      fail($sformatf("%s: model counts %0d dropped seeds, expected %0d", test_name, overflow_count, expected_overflows));
+    expect_seed(row_event, 1, 10, 3 + 6 * (lanes - 1), 1, "last seed of a full row");
+    expect_seed(row_event, 0, 10, 2 * lanes, 0, "first dropped seed");
+
+    for (int number = 0; number < 6; number++) begin
+      tower_event item;
+      item = new();
+      item.add_noise(random, 45 + 5 * number, 60);
+      item.pack();
+      dense_events.push_back(item);
+    end
+
+    plan_lut(row_event, seed_register, merge_register);
+    foreach (dense_events[index])
+      plan_lut(dense_events[index], seed_register, merge_register);
+    load_lut(5);
+
+    push_event(row_event, 156);
+    foreach (dense_events[index])
+      push_event(dense_events[index], 156);
+    push_event(row_event, 156);
+
+    wait_event_cycle(events_accepted + 3, 80);
+    write_register(ADDRESS_OVERFLOWS, 32'hffff_ffff);
+    check_register(ADDRESS_OVERFLOWS);
+    wait_idle();
+    check_counters();
+    write_register(ADDRESS_OVERFLOWS, 32'h0);
+    check_register(ADDRESS_OVERFLOWS);
+  endtask
+
+  // Framing errors and stray words
+  function automatic tower_event flat_event(int unsigned value);
+    tower_event item;
+    item = new();
+    for (int half = 0; half < 2; half++)
+      for (int row = 0; row < ROWS; row++)
+        for (int eta = 0; eta < ETAS; eta++)
+          item.set(half, row, eta, value, 2);
+    item.pack();
+    return item;
+  endfunction
+
+  function automatic void push_words(tower_event item, int first_index, int last_index, bit first_flag);
+    for (int index = first_index; index <= last_index; index++)
+      push_cycle(1'b1, first_flag && index == first_index, item.words[index]);
+  endfunction
+
+  function automatic tower_event near_edge_event(bench_random random);
+    tower_event item;
+    item = new();
+    for (int tau = 0; tau < 5; tau++)
+      item.add_random_cluster(random, 0, 7, 40, 300);
+    item.add_random_cluster(random, 66, 71, 40, 300);
+    item.add_noise(random, 35, 9);
+    item.pack();
+    return item;
+  endfunction
+
+  task automatic test_framing();
+    tower_event  flat;
+    tower_event  other;
+    tower_event  good [$];
+    bench_random random;
+    random = new(seed);
+    flat = flat_event(200);
+    other = flat_event(120);
+    for (int index = 0; index < 8; index++) begin
+      good.push_back(near_edge_event(random));
+      plan_lut(good[index], seed_register, merge_register);
+    end
+    load_lut(6);
+
+    push_event(good[0], 156);
+
+    // Gap in cycle 77, then a good event
+    push_words(flat, 0, 76, 1);
+    push_idle(1);
+    push_words(flat, 78, 143, 0);
+    push_idle(12);
+    push_event(good[1], 156);
+    wait_idle();
+    check_register(ADDRESS_FRAMING);
+
+    // A tower_first in cycle 100 of an event, whose later words are strays
+    push_words(flat, 0, 99, 1);
+    push_event(other, 164);
+    push_event(good[2], 156);
+    wait_idle();
+    check_register(ADDRESS_FRAMING);
+
+    // A 145th word, then gaps in cycles 1 and 143
+    push_words(flat, 0, 143, 1);
+    push_words(other, 0, 0, 0);
+    push_idle(11);
+    push_event(good[3], 156);
+    push_words(flat, 0, 0, 1);
+    push_idle(1);
+    push_words(flat, 2, 143, 0);
+    push_idle(12);
+    push_words(other, 0, 142, 1);
+    push_idle(13);
+    push_event(good[4], 156);
+    wait_idle();
+    check_register(ADDRESS_FRAMING);
+
+    // A tower_first in cycle 155 is lost, and one in cycle 156 starts an event
+    push_words(flat, 0, 143, 1);
+    push_idle(11);
+    push_words(other, 0, 0, 1);
+    push_event(good[5], 156);
+    // Words without tower_first in cycles 150 to 155
+    push_words(flat, 0, 143, 1);
+    push_idle(6);
+    push_words(other, 10, 15, 0);
+    push_event(good[6], 156);
+    wait_idle();
+    check_register(ADDRESS_FRAMING);
+
+    // Strays and tower_first without tower_valid
+    push_idle(20);
+    push_words(other, 30, 34, 0);
+    push_cycle(1'b0, 1'b1, other.words[0]);
+    push_idle(3);
+    push_cycle(1'b0, 1'b1, other.words[1]);
+    push_idle(20);
+    push_words(flat, 0, 59, 1);
+    push_cycle(1'b0, 1'b1, flat.words[60]);
+    push_words(flat, 61, 143, 0);
+    push_idle(12);
+    push_event(good[7], 156);
+    wait_idle();
+    check_counters();
+
+    // Clear against a stray word in every cycle
+    for (int index = 0; index < 400; index++)
+      push_cycle(1'b1, 1'b0, other.words[index % WORDS]);
+    wait_clocks(120);
+    write_register(ADDRESS_FRAMING, 32'h1234_5678);
+    wait_idle();
+    check_register(ADDRESS_FRAMING);
+    push_event(good[0], 156);
+    wait_idle();
+    check_counters();
+    write_register(ADDRESS_FRAMING, 32'h0);
+    check_register(ADDRESS_FRAMING);
+  endtask
+
+  function automatic string early_rows(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold);
+    tau_candidate_t candidates [$];
+    int unsigned overflow_count;
+    string text;
+    text = "";
+    model.find_candidates(item.words, seed_threshold, merge_threshold, lanes, candidates, overflow_count);
+    foreach (candidates[index])
+      if (candidates[index].phi <= 2)
+        text = {text, $sformatf(" %0d/%0d/%0d/%0d", candidates[index].half, candidates[index].phi,
+                                candidates[index].eta, candidates[index].merged)};
+    return text;
+  endfunction
+
+  // Register map and threshold writes between events
+  task automatic test_config();
+    logic [15:0] unmapped [$];
+    tower_event  events [$];
+    int unsigned settings [$][2];
+    bench_random random;
+    logic [31:0] value;
+    random = new(seed);
+
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    check_register(ADDRESS_STAGING);
+    check_counters();
+
+    write_register(ADDRESS_ID, 32'hffff_ffff);
+    write_register(ADDRESS_EVENTS, 32'hffff_ffff);
+    check_register(ADDRESS_ID);
+    check_register(ADDRESS_EVENTS);
+
+    write_register(ADDRESS_SEED, 32'hffff_ffff);
+    write_register(ADDRESS_MERGE, 32'hffff_ffff);
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    write_register(ADDRESS_SEED, 32'hffff_fe00);
+    write_register(ADDRESS_MERGE, 32'hffff_e000);
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    write_register(ADDRESS_SEED, 32'h0000_0155);
+    write_register(ADDRESS_MERGE, 32'h0000_0aaa);
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+
+    write_register(ADDRESS_STAGING, 32'ha5a5_5a5a);
+    check_register(ADDRESS_STAGING);
+    write_register(ADDRESS_LUT + 16'd74, 32'h1234_5678);
+    check_register(ADDRESS_STAGING);
+
+    unmapped = '{16'h0003, 16'h000f, 16'h0013, 16'h001f, 16'h0021, 16'h0fff, 16'h1200, 16'h1fff,
+                 ADDRESS_READBACK + 16'(lanes * 16'h0200), ADDRESS_READBACK + 16'(lanes * 16'h0200) + 16'h01ff,
+                 16'h8000, 16'hffff};
+    foreach (unmapped[index])
+      check_register(unmapped[index]);
+    foreach (unmapped[index])
+      write_register(unmapped[index], 32'hffff_ffff);
+    write_register(ADDRESS_READBACK, 32'hffff_ffff);
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    check_register(ADDRESS_STAGING);
+    check_register(ADDRESS_ID);
+    check_counters();
+
+    // Seeds and secondaries in rows 0 to 2 fall between every pair of neighbouring settings.
+    settings = '{'{10, 20}, '{10, 45}, '{24, 45}, '{24, 30}, '{10, 30}, '{10, 60}, '{16, 60}, '{16, 20}, '{10, 20}};
+    for (int number = 0; number < settings.size(); number++) begin
+      tower_event item;
+      int shift;
+      item = new();
+      shift = number % 3;
+      item.set(0, 0, 3 + shift, 12);
+      item.set(1, 1, 20 + shift, 20);
+      item.set(0, 2, 14 - shift, 100);
+      item.set(0, 4, 14 - shift, 25);
+      item.set(1, 0, 8 + shift, 100);
+      item.set(1, 70, 8 + shift, 35);
+      item.set(0, 1, 22 - shift, 100);
+      item.set(0, 1, 24 - shift, 50);
+      for (int tau = 0; tau < 5; tau++) begin
+        int half;
+        int row;
+        int eta;
+        int step;
+        half = random.below(2);
+        row = random.range(8, 64);
+        eta = random.below(ETAS);
+        step = random.chance(50) ? 2 : -2;
+        item.add_cluster(random, half, row, eta, random.range(12, 40));
+        item.add_cluster(random, half, row + step, eta, random.range(8, 30));
+      end
+      item.add_noise(random, 20, 8);
+      item.pack();
+      foreach (settings[index])
+        plan_lut(item, settings[index][0], settings[index][1]);
+      events.push_back(item);
+    end
+
+    // Rows 0 to 2 change with every setting
+    begin
+      int changed;
+      changed = 0;
+      for (int number = 0; number + 1 < settings.size(); number++)
+        if (early_rows(events[number], settings[number][0], settings[number][1]) !=
+            early_rows(events[number], settings[number + 1][0], settings[number + 1][1]))
+          changed++;
+      if (changed < settings.size() - 1)
+        fail($sformatf("%s: only %0d events change in rows 0 to 2 with the next setting", test_name, changed));
+    end
+    write_register(ADDRESS_SEED, settings[0][0]);
+    write_register(ADDRESS_MERGE, settings[0][1]);
+    load_lut(8);
+
+    begin
+      int unsigned base;
+      base = events_accepted;
+      foreach (events[index])
+        push_event(events[index], 156);
+      for (int number = 1; number < settings.size(); number++) begin
+        longint start;
+        bit     acknowledged;
+        longint done_edge;
+        wait_event_cycle(base + number, 20);
+        start = event_start;
+        if (settings[number][0] != seed_register)
+          register_write(ADDRESS_SEED, settings[number][0], acknowledged, done_edge);
+        else
+          register_write(ADDRESS_MERGE, settings[number][1], acknowledged, done_edge);
+        if (!acknowledged || done_edge >= start + 156)
+          fail($sformatf("%s: threshold write %0d finished at edge %0d, after the next event started at %0d",
+                         test_name, number, done_edge, start + 156));
+      end
+      read_register(ADDRESS_SEED, value);
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // A moderate gain and offset in the single-tau half, different for every version
+  function automatic lut_entry_t hot_value(int unsigned entry, int unsigned version);
+    lut_entry_t value;
+    value = lut_value(entry, version);
+    value[11:0] = 12'd200 + 12'(version * 29 % 300);
+    value[21:12] = 10'(version % 16);
+    return value;
+  endfunction
+
+  // LUT commits and readback while events run
+  task automatic test_lut();
+    tower_event  hot_events [$];
+    tower_event  late_events [$];
+    tower_event  events [$];
+    int unsigned entries [$];
+    int unsigned hot_entry;
+    int          hot_eta;
+    bench_random random;
+    random = new(seed);
+    hot_eta = random.range(12, 20);
+    hot_entry = 8 * hot_eta + energy_bin(300);
+
+    // Eight taus of one entry, spread over the event and over every lane. The lower seeds
+    // that move them into the upper lanes use entries of zero.
+    for (int number = 0; number < 8; number++) begin
+      tower_event item;
+      item = new();
+      for (int index = 0; index < TAUS; index++) begin
+        int row;
+        row = (9 * index + number) % ROWS;
+        item.set(0, row, hot_eta, 300, index % 8);
+        for (int other = 0; other < index % lanes; other++)
+          item.set(0, row, 2 + 3 * other, 12);
+      end
+      item.pack();
+      plan_lut(item, seed_register, merge_register);
+      hot_events.push_back(item);
+    end
+    for (int number = 0; number < 4; number++) begin
+      tower_event item;
+      item = new();
+      for (int index = 0; index < TAUS; index++)
+        item.set(index % 2, 48 + 3 * index, hot_eta, 300, index % 8);
+      item.pack();
+      late_events.push_back(item);
+    end
+    for (int number = 0; number < 8; number++) begin
+      tower_event item;
+      item = new();
+      for (int tau = 0; tau < 6; tau++)
+        item.add_random_cluster(random, 0, ROWS - 1, 20, 400);
+      item.add_noise(random, 20, 8);
+      item.pack();
+      plan_lut(item, seed_register, merge_register);
+      events.push_back(item);
+    end
+    foreach (lut_used[entry])
+      if (lut_used[entry])
+        entries.push_back(entry);
+    load_lut(1);
+    load_entry(hot_entry, hot_value(hot_entry, 1));
+    for (int other = 0; other < lanes - 1; other++)
+      load_entry(8 * (2 + 3 * other) + energy_bin(12), 64'h0);
+
+    // Shared entry in every output slot
+    foreach (hot_events[number]) begin
+      tau_candidate_t candidates [$];
+      event_result_t  result;
+      lut_entry_t     contents [LUT_ENTRIES];
+      bit             known [LUT_ENTRIES];
+      luts.contents_after(luts.records.size(), contents, known);
+      result = model.run_event(hot_events[number].words, seed_register, merge_register, lanes, contents, candidates);
+      for (int slot = 0; slot < 4; slot++)
+        if (result.first_word[32 * slot + 8 +: 5] != hot_eta || result.second_word[32 * slot + 8 +: 5] != hot_eta)
+          fail($sformatf("%s: output slot %0d of a shared-entry event is not the shared entry", test_name, slot));
+    end
+
+    for (int index = 0; index < 4; index++)
+      for (int lane = 0; lane < lanes; lane++) begin
+        check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entries[index]));
+        check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entries[index] + 1));
+      end
+    check_register(ADDRESS_READBACK + 16'(lanes * 16'h0200) + 16'(2 * entries[0]));
+
+    // The shared entry is rewritten in every frame, so an event that sees part of a commit
+    // cannot match.
+    foreach (hot_events[index])
+      push_event(hot_events[index], 156);
+    for (int version = 20; drive_queue.size() > 2 * 156; version++) begin
+      load_entry(hot_entry, hot_value(hot_entry, version));
+      if (version == 22)
+        check_register(ADDRESS_READBACK + 16'((lanes - 1) * 16'h0200) + 16'(2 * hot_entry + 1));
+    end
+    wait_idle();
+
+    // A commit requested after cycle 13 must wait for the next gap, even when the event has
+    // no taus in the lanes yet.
+    begin
+      int unsigned base;
+      base = events_accepted;
+      for (int index = 0; index < 4; index++)
+        push_event(late_events[index], 156);
+      for (int index = 0; index < 3; index++) begin
+        lut_entry_t value;
+        value = hot_value(hot_entry, 40 + index);
+        write_register(ADDRESS_STAGING, value[31:0]);
+        wait_event_cycle(base + 1 + index, 20);
+        load_entry(hot_entry, value);
+      end
+      wait_idle();
+    end
+
+    // Full reload in mid-traffic
+    foreach (events[index])
+      push_event(events[index], 156);
+    foreach (entries[index]) begin
+      if (drive_queue.size() < 2 * 156)
+        break;
+      load_entry(entries[index], lut_value(entries[index], 2));
+    end
+    wait_idle();
+    load_lut(2);
+    foreach (entries[index])
+      for (int lane = 0; lane < lanes; lane++)
+        if (index % lanes == lane)
+          check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entries[index] + index % 2));
+    for (int index = 0; index < 3; index++)
+      push_event(events[index], 156);
+    push_event(hot_events[0], 156);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Core reset alone
+  task automatic test_reset_core();
+    tower_event  events [$];
+    bench_random random;
+    logic [31:0] value;
+    random = new(seed);
+
+    for (int number = 0; number < 6; number++)
+      events.push_back(near_edge_event(random));
+    foreach (events[index])
+      plan_lut(events[index], seed_register, merge_register);
+    load_lut(9);
+    write_register(ADDRESS_SEED, 14);
+    write_register(ADDRESS_STAGING, 32'h0bad_cafe);
+
+    // During a commit that waits for the lanes
+    begin
+      int unsigned base;
+      bit     acknowledged;
+      longint done_edge;
+      base = events_accepted;
+      for (int index = 0; index < 4; index++)
+        push_event(events[index], 156);
+      wait_event_cycle(base + 3, 30);
+      fork
+        register_write(ADDRESS_LUT + 16'd401, 32'h5eed_0001, acknowledged, done_edge);
+        begin
+          wait_clocks(30);
+          @(negedge clk);
+          rst_n = 1'b0;
+          wait_clocks(20);
+          drive_queue.delete();
+          wait_clocks(20);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if (!acknowledged || done_edge <= core_release_edge)
+        fail($sformatf("%s: the commit cut by rst_n was acknowledged at edge %0d, release at %0d",
+                       test_name, done_edge, core_release_edge));
+    end
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    check_register(ADDRESS_STAGING);
+    check_counters();
+    for (int lane = 0; lane < lanes; lane++) begin
+      check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'd400);
+      check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'd401);
+    end
+    load_lut(9);
+
+    // Access in the first cycle after release
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clocks(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    write_register(ADDRESS_MERGE, 33);
+    check_register(ADDRESS_MERGE);
+    check_register(ADDRESS_SEED);
+
+    // Lone tower_first words at edges 1 and 2, an event at edge 3. A word pushed one cycle
+    // before the release is on the bus for edge 1.
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clocks(12);
+    @(negedge clk);
+    push_words(events[3], 0, 0, 1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    push_words(events[4], 0, 0, 1);
+    push_event(events[4], 156);
+    wait_idle();
+    check_counters();
+
+    // With reg_ack high
+    begin
+      longint      request_edge;
+      longint      done_edge;
+      int          record;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      raise_request(1'b1, ADDRESS_SEED, 32'd77, request_edge);
+      record = note_write_request(ADDRESS_SEED, 32'd77, request_edge);
+      wait_acknowledge("write 0001", read_data, acknowledged, done_edge);
+      if (!acknowledged)
+        fail($sformatf("%s: write 0001 not acknowledged", test_name));
+      note_write_done(ADDRESS_SEED, 32'd77, record, request_edge, done_edge);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (4) begin
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b1)
+          fail($sformatf("%s: reg_ack fell during rst_n with reg_req high", test_name));
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (3) begin
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b1)
+          fail($sformatf("%s: reg_ack fell after rst_n with reg_req high", test_name));
+      end
+      release_request(acknowledged);
+      check_register(ADDRESS_SEED);
+    end
+
+    // With an output still due
+    push_event(events[5], 156);
+    wait_event_cycle(events_accepted + 1, 160);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clocks(30);
+
+    // Request raised during the reset
+    begin
+      longint      request_edge;
+      longint      done_edge;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      raise_request(1'b0, ADDRESS_MERGE, 32'h0, request_edge);
+      repeat (6) begin
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b0)
+          fail($sformatf("%s: reg_ack during rst_n", test_name));
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      complete_request("read 0002 raised during rst_n", read_data, acknowledged, done_edge);
+      if (!acknowledged)
+        fail($sformatf("%s: read raised during rst_n not acknowledged", test_name));
+      else
+        check_read(ADDRESS_MERGE, read_data, request_edge, done_edge);
+    end
+    push_event(events[0], 156);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Register port reset alone
+  task automatic test_reset_port();
+    tower_event  events [$];
+    bench_random random;
+    int unsigned base;
+    random = new(seed);
+
+    for (int number = 0; number < 12; number++)
+      events.push_back(near_edge_event(random));
+    foreach (events[index])
+      plan_lut(events[index], seed_register, 27);
+    load_lut(10);
+    write_register(ADDRESS_SEED, 12);
+    write_register(ADDRESS_STAGING, 32'h0000_1111);
+
+    base = events_accepted;
+    foreach (events[index])
+      push_event(events[index], 156);
+
+    // During a commit that waits for the lanes
+    wait_event_cycle(base + 2, 30);
+    begin
+      bit     acknowledged;
+      longint done_edge;
+      fork
+        register_write(ADDRESS_LUT + 16'd301, 32'h2222_0001, acknowledged, done_edge);
+        begin
+          repeat (4) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          repeat (3) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      if (acknowledged)
+        fail($sformatf("%s: the commit cut by reg_rst_n was acknowledged", test_name));
+    end
+    write_register(ADDRESS_LUT + 16'd300, 32'h0000_3333);
+    write_register(ADDRESS_LUT + 16'd303, 32'h4444_0001);
+
+    // With reg_req held high across it
+    wait_event_cycle(base + 6, 40);
+    begin
+      longint      request_edge;
+      longint      done_edge;
+      int          record;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      raise_request(1'b1, ADDRESS_MERGE, 32'd27, request_edge);
+      record = note_write_request(ADDRESS_MERGE, 32'd27, request_edge);
+      repeat (2) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      repeat (2) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      complete_request("write 0002 held over reg_rst_n", read_data, acknowledged, done_edge);
+      if (!acknowledged)
+        fail($sformatf("%s: write held over reg_rst_n not acknowledged", test_name));
+      note_write_done(ADDRESS_MERGE, 32'd27, record, request_edge, done_edge);
+    end
+    wait_idle();
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    check_register(ADDRESS_STAGING);
+    for (int lane = 0; lane < lanes; lane++)
+      for (int address = 300; address < 304; address++)
+        check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(address));
+    check_counters();
+  endtask
+
+  // Random traffic and register accesses
+  task automatic test_random();
+    tower_event  events [$];
+    int unsigned seeds [$];
+    int unsigned merges [$];
+    bench_random random;
+    bit          traffic_done;
+    random = new(seed);
+    seeds.push_back(10);
+    seeds.push_back(random.range(6, 20));
+    seeds.push_back(random.range(20, 40));
+    merges.push_back(20);
+    merges.push_back(random.range(8, 40));
+    merges.push_back(random.range(40, 120));
+
+    for (int number = 0; number < 14; number++) begin
+      tower_event item;
+      int kind;
+      kind = random.below(5);
+      item = new();
+      case (kind)
+        0: begin
+          for (int tau = 0; tau < random.range(2, 8); tau++)
+            item.add_random_cluster(random, 0, ROWS - 1, 12, 300);
+          item.add_noise(random, 25, 8);
+        end
+        1: begin
+          int unsigned percent;
+          percent = random.range(30, 70);
+          item.add_noise(random, percent, random.range(20, 120));
+        end
+        2: begin
+          for (int tau = 0; tau < 8; tau++)
+            item.add_random_cluster(random, 0, ROWS - 1, 200, 511);
+          item.add_noise(random, 50, 60);
+        end
+        default: begin
+          for (int tau = 0; tau < 6; tau++)
+            item.add_random_cluster(random, -3, 5, 15, 250);
+          item.add_noise(random, 30, 12);
+        end
+      endcase
+      item.pack();
+      foreach (seeds[index])
+        foreach (merges[other])
+          plan_lut(item, seeds[index], merges[other]);
+      events.push_back(item);
+    end
+    load_lut(11);
+
+    traffic_done = 0;
+    fork
+      begin
+        foreach (events[index]) begin
+          int spacing;
+          spacing = random.chance(50) ? 156 : random.range(157, 175);
+          if (random.chance(10)) begin
+            int gap;
+            gap = random.range(1, 143);
+            push_words(events[index], 0, gap - 1, 1);
+            push_idle(1);
+            if (gap < 143)
+              push_words(events[index], gap + 1, 143, 0);
+            push_idle(spacing - WORDS);
+          end else if (spacing > 158 && random.chance(30)) begin
+            push_words(events[index], 0, 143, 1);
+            push_idle(13);
+            push_words(events[index], 5, 5, 0);
+            push_idle(spacing - WORDS - 14);
+          end else begin
+            push_event(events[index], spacing);
+          end
+        end
+        wait_idle();
+        traffic_done = 1;
+      end
+      while (!traffic_done) begin
+        int action;
+        wait_clocks(random.range(50, 400));
+        action = random.below(8);
+        case (action)
+          0: write_register(ADDRESS_SEED, seeds[random.below(seeds.size())]);
+          1: write_register(ADDRESS_MERGE, merges[random.below(merges.size())]);
+          2: check_register(random.chance(50) ? ADDRESS_SEED : ADDRESS_MERGE);
+          3: check_counters();
+          4: begin
+            logic [15:0] address;
+            address = random.chance(50) ? ADDRESS_OVERFLOWS : ADDRESS_FRAMING;
+            write_register(address, random.next());
+          end
+          5: begin
+            int unsigned entry;
+            entry = random.below(LUT_ENTRIES);
+            while (!lut_used[entry])
+              entry = (entry + 1) % LUT_ENTRIES;
+            load_entry(entry, lut_value(entry, 12));
+          end
+          6: begin
+            int unsigned entry;
+            int unsigned lane;
+            entry = random.below(LUT_ENTRIES);
+            while (!lut_register_known[entry])
+              entry = (entry + 1) % LUT_ENTRIES;
+            lane = random.below(lanes);
+            check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entry + random.below(2)));
+          end
+          default: check_register(random.chance(50) ? ADDRESS_ID : ADDRESS_STAGING);
+        endcase
+      end
+    join
+    check_counters();
+  endtask
+
+  // Calibrated ET follows raw ET without saturation, so every bit of the sums reaches the output.
+  function automatic lut_entry_t sweep_value(int unsigned entry);
+    int unsigned eta;
+    int unsigned bin;
+    eta = entry / 8;
+    bin = entry % 8;
+    return {10'(60 + 40 * bin), 10'(eta) - 10'd14, 12'd120, 10'(30 + 25 * bin + eta), 10'd14 - 10'(eta), 12'd224};
+  endfunction
+
+  // Every eta position with every secondary direction
+  task automatic test_sweep();
+    tower_event  events [$];
+    bench_random random;
+    random = new(seed);
+
+    for (int number = 0; number < 28; number++) begin
+      tower_event item;
+      item = new();
+      for (int tau = 0; tau < TAUS; tau++) begin
+        int half, row, eta, order, rival, peak, delta;
+        int values [3][3];
+        half = tau % 2;
+        row = 9 * tau + number % 5;
+        eta = (number + 7 * tau) % ETAS;
+        order = (number + tau) % 8;
+        rival = (order + 1 + random.below(7)) % 8;
+        peak = random.range(150, 511);
+        delta = random.range(-16, 16);
+        foreach (values[dr, de])
+          values[dr][de] = random.range(peak / 4, peak / 2);
+
+        // A rival secondary of nearly the same sum, for the comparisons between secondaries
+        item.set(half, row, eta, peak);
+        foreach (values[dr, de]) begin
+          int phi_step;
+          int left_steps;
+          secondary_offset(order, phi_step, left_steps);
+          item.fill(half, row + phi_step + dr - 1, eta + (left_steps + de - 1) * left_step(half), values[dr][de]);
+          secondary_offset(rival, phi_step, left_steps);
+          item.fill(half, row + phi_step + dr - 1, eta + (left_steps + de - 1) * left_step(half),
+                    (dr == 1 && de == 1) ? values[dr][de] + delta : values[dr][de]);
+        end
+        item.add_cluster(random, half, row, eta, peak);
+      end
+      item.add_noise(random, 15, 6);
+      item.pack();
+      plan_lut(item, seed_register, merge_register);
+      events.push_back(item);
+    end
+    for (int entry = 0; entry < LUT_ENTRIES; entry++)
+      if (lut_used[entry])
+        load_entry(entry, sweep_value(entry));
+
+    foreach (events[index])
+      push_event(events[index], 156);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "ties": test_ties();
+      "edges": test_edges();
+      "merge": test_merge();
+      "overflow": test_overflow();
+      "framing": test_framing();
+      "config": test_config();
+      "lut": test_lut();
+      "reset_core": test_reset_core();
+      "reset_port": test_reset_port();
+      "random": test_random();
+      "sweep": test_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // MAIN
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    fork
+      run_core_clock();
+      run_register_clock();
+      run_watchdog();
+      run_bench();
+    join_none
+  end
+
+  task automatic run_core_clock();
+    real high;
+    real low;
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low = period_ns - high;
+    forever begin
+      #(low) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  endtask
+
+  // The register clock starts at an odd phase, so its edges walk through every core phase
+  task automatic run_register_clock();
+    #3.142;
+    forever begin
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+      #5.0;
+    end
+  endtask
+
+  task automatic run_watchdog();
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL %s: watchdog at %0.1f us", test_name, watchdog_us);
+    $finish;
+  endtask
+
+  task automatic run_bench();
+    power_up();
+    run_test();
+    wait_idle();
+    settle_counter_reads(1);
+    if (drive_queue.size() > 0 || pending_outputs.size() > 0)
+      fail($sformatf("%s: bench ended with work outstanding", test_name));
+    $display("%s: %0d events checked (%0d with framing errors, at most %0d settings each), %0d taus, %0d register reads, %0d writes",
+             test_name, events_checked, error_events_checked, most_options, taus_checked, reads_checked, writes_done);
+    if (failures > 0) begin
+      $error("%s: %0d checks failed", test_name, failures);
+      $display("BENCH FAIL %s", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+endmodule
