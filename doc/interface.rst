@@ -220,7 +220,7 @@ acknowledge in both cases. Writes to read-only registers are ignored.
      - ID and ``LANES``
      - [31:16] ``0x7A01``, [7:0] ``LANES``
      - read
-     - ``0x7A01_0004``
+     - ``0x7A01_0003``
    * - ``0x0001``
      - seed threshold
      - [8:0]

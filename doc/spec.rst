@@ -23,14 +23,15 @@ Parameters
      - value
      - meaning
    * - ``LANES``
-     - 4
+     - 3
      - calibration lanes, each with its own LUT macro (3 to 6 allowed)
    * - ID register
      - ``0x7A01_00LL``
      - block code ``0x7A01``, ``LL`` is ``LANES``
 
-``LANES`` is chosen to bring the placed standard-cell count nearest 50,000.
-The trial synthesis figures that set it are kept in the run records.
+``LANES`` is chosen to bring the placed standard-cell count nearest the
+planned 50,000. Every count came out above it, and three lanes gave the
+fewest cells, so we use three. The run records keep the counts.
 
 Towers and row words
 --------------------
@@ -131,7 +132,8 @@ Seed
 
 The tower at the centre ``T(c, e)`` is a seed when its ET is at least the
 seed threshold and it is a local maximum of its 3 x 3 neighbourhood under the
-tie rule of the eFEX seed finder (Design and test of the eFEX module, seed
+tie rule of the eFEX seed finder (Design and test of the electron Feature
+EXtractor (eFEX) pre-production module for the ATLAS Phase-I Upgrade, seed
 finder). Top wins over bottom and left wins over right, where top is the later
 phi row (``c + 1``) and left is the lower global eta:
 

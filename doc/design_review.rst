@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each finding below has the failing
+case, its severity, the fix now in the specification, and the bench run or
+layout run that covers it. Bench runs are named by their ``+test`` argument.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - The isolation running sums have no reset. After power-up every later
+       add and subtract keeps the start offset, and in four-state simulation
+       every isolated bit is X. A framing error or an upset leaves the same
+       kind of offset.
+     - Each half's running sum is loaded on its row 0 and the subtraction is
+       masked for rows 0 to 6.
+     - ``framing`` (a good event right after an aborted one), ``reset_core``,
+       four-state runs of the bench, gate-level runs from random starts (not
+       yet run)
+   * - DR-2
+     - Equal towers at half 0 index 0 and half 1 index 0 in one row each see
+       the other as the left neighbour, both lose the tie, and the tau is
+       dropped.
+     - Left is the lower global eta, mirrored by the half bit, so half 0's
+       index 0 wins.
+     - ``ties``
+   * - DR-3
+     - A LUT commit taken by each lane in its own idle cycle reaches the lanes
+       at different times, so two taus of one event at the same address are
+       calibrated with different tables.
+     - The commit is written to every lane in one cycle, in the gap between
+       events.
+     - ``lut`` (reload in mid-traffic, each event checked against wholly the
+       old or wholly the new table)
+   * - DR-4
+     - Windows whose newest row is the next event's row 0 to 2 are centred on
+       replayed rows 3 to 5 and give duplicate or phantom taus.
+     - A window is judged by its newest row: live rows 6 to 71 and replayed
+       rows 0 to 5 of the same event, exactly 144 an event. The sorter closes
+       on the event's 144th window.
+     - ``edges`` and ``workload`` (156-cycle spacing with seeds in rows 0 to 5)
+   * - DR-5
+     - At 156-cycle spacing the threshold shadows load while the previous
+       event's last windows are still in the engine.
+     - Shadows load when the event's first scoring window enters the engine.
+     - ``config`` (threshold writes between events at 156-cycle spacing)
+   * - DR-6
+     - A diagonal merge of saturated towers sums to 8,683 and wraps in 13
+       bits.
+     - Merged ET is 14 bits up to the lane.
+     - ``merge``
+   * - DR-7
+     - A register port reset during a waiting LUT commit lets the port take a
+       new request at once, and a core reset while the acknowledge is high
+       drops it early and repeats the access.
+     - The core returns a busy level, the port takes a request only with busy
+       and done low and three cycles after its own reset, and the acknowledge
+       falls only after the request.
+     - ``reset_core``, ``reset_port``
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - DR-8
+     - The plan's outline assumed 8,300 um2 of cells, which would route at 57
+       to 62% utilisation.
+     - The outline is derived from the routed area of the first full pass.
+     - utilisation of the placement and of the first full pass (run records)
+   * - DR-9
+     - A column of three LUT macros leaves too little room in the north-east
+       for the sorter and the output bank.
+     - No column holds more than two LUT macros.
+     - floorplan check
+   * - DR-10
+     - A port reference typed in as 350 ps is wrong by 150 ps at the fast
+       corner.
+     - Every port delay is written against the mean clock arrival at every
+       corner.
+     - sign-off checks ``sdc`` and ``clocks``, own clock report
+   * - DR-11
+     - ``(raw x gain) >> 8 + offset`` shifts by ``8 + offset``.
+     - Written with the shift in parentheses.
+     - ``merge`` (calibration at its limits)
+   * - DR-12
+     - The kit's model of ``fakeram_256x64`` ORs writes and
+       ``fakeram7_128x64`` ships only a stub.
+     - Plain-write models beside the wrappers, named for sign-off.
+     - ``lut``
+   * - DR-13
+     - A ``tower_first`` in the first cycles after ``rst_n`` rises is lost
+       without an error count.
+     - The specification names the first accepted edge.
+     - ``reset_core`` (an event started at exactly that edge)
+   * - DR-14
+     - An acknowledge taken straight from the done synchroniser rises one edge
+       before the read data.
+     - ``reg_ack`` comes from a flop set on the edge that loads ``reg_rdata``.
+     - every register read of the bench samples data with the acknowledge
+   * - DR-15
+     - Control flops with an asynchronous reset have no ASAP7 scan twin and
+       fall out of the chains.
+     - Only the reset synchronisers reset asynchronously.
+     - scan swap report (four unscanned flops), shift simulation (not yet run)
+   * - DR-16
+     - Four lanes and 556 macro pins in a 14 um channel reach 68 to 83% local
+       density.
+     - The channel is about 22 um wide.
+     - placement density (the first placement left the channel nearly empty,
+       so the case was not exercised)
+   * - DR-17
+     - Each of the 734 macro input pins needs about 50 ps of hold, about 3,700
+       buffers in all.
+     - The macro clock pins are tapped up to 40 ps ahead of the flops that
+       drive them.
+     - hold buffer count after the clock tree and the skew report (not yet
+       run)

@@ -1,0 +1,42 @@
+include = "signoff/tau.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/synth/tau_top.v"
+def = "build/flow/final/tau_top.def"
+gds = "build/flow/final/tau_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "the lockup latch between the register-domain flops and the core flops of chain 0"
