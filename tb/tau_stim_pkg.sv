@@ -100,6 +100,27 @@ package tau_stim_pkg;
         end
     endfunction
 
+    // Eta -1 to -3 of one half are indices 0 to 2 of the other, so a shape can cross eta zero.
+    function void set_global(int half, int row, int eta, int unsigned value);
+      if (eta < 0)
+        set(1 - half, row, -1 - eta, value);
+      else if (eta < ETAS)
+        set(half, row, eta, value);
+    endfunction
+
+    // A 7 x 7 block of 511 at the seed and five less for every ring out, so that the seed is
+    // its only local maximum
+    function void add_block(int half, int row, int eta);
+      for (int dr = -3; dr <= 3; dr++)
+        for (int de = -3; de <= 3; de++) begin
+          int ring;
+          ring = (dr < 0) ? -dr : dr;
+          if (de > ring || -de > ring)
+            ring = (de < 0) ? -de : de;
+          set_global(half, row + dr, eta + de, 511 - 5 * ring);
+        end
+    endfunction
+
     // Arguments are drawn one at a time, because simulators order a call's arguments differently.
     function void add_random_cluster(bench_random random, int row_low, int row_high, int peak_low, int peak_high);
       int half;

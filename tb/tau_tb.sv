@@ -21,6 +21,8 @@ module tau_tb;
   // TIMING
   localparam int FIRST_OUTPUT_CYCLE = 170;
   localparam int LAST_OPEN_CYCLE = 13;     // the event's first scoring window enters the engine
+  localparam int LAST_LANE_CYCLE = 162;    // the event's last scoring window reaches the lanes
+  localparam real REG_PERIOD_NS = 10.0;
   localparam int REGISTER_TIMEOUT = 40;    // reg_clk edges with the core out of reset
   localparam int ACK_RELEASE_EDGES = 2;    // reg_clk edges from reg_req sampled low to reg_ack low
   localparam longint SETTLE = 250;         // clk edges after which an event's counts are final
@@ -113,6 +115,7 @@ module tau_tb;
   // Counts of rising clk edges. An input sampled at edge n is in cycle n, and an output
   // sampled at edge n was on the port in cycle n.
   longint      edge_count = 0;
+  realtime     last_edge_time = 0.0;
   int unsigned failures = 0;
 
   function automatic void fail(string message);
@@ -226,6 +229,7 @@ module tau_tb;
   always @(posedge clk) begin
     bit first_reset_edge;
     edge_count++;
+    last_edge_time = $realtime;
     first_reset_edge = 0;
 
     if (rst_n !== 1'b1) begin
@@ -636,6 +640,63 @@ module tau_tb;
     if (acknowledged && core_reset_edge < request_edge && done_edge - request_edge > limit)
       fail($sformatf("%s: LUT %s took %0d clk cycles, more than %0d", test_name, what, done_edge - request_edge, limit));
   endfunction
+
+  // The last clk edge at or before the given time from now
+  function automatic longint clk_edge_after(real delay_ns);
+    longint reach_ps;
+    longint period_ps;
+    reach_ps = longint'(($realtime + delay_ns - last_edge_time) * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
+    return edge_count + reach_ps / period_ps;
+  endfunction
+
+  // Raises a commit and starts an event so that the core takes the commit in the given cycle
+  // (17 at most). The request is raised at a falling reg_clk edge, so the idle port samples it
+  // at the next rising edge and raises its request level at the one after, and the core takes
+  // it on the third clk edge after that, behind its synchroniser. The record is dated at the
+  // take and not at reg_req. The commit cannot be written before the edge after the take,
+  // which leaves one edge for crossing jitter.
+  task automatic raise_timed_commit(input int unsigned entry, input logic [31:0] data, input tower_event item,
+                                    input int take_cycle, output longint request_edge, output longint start,
+                                    output int record);
+    longint take_edge;
+    wait_idle();
+    @(negedge reg_clk);
+    reg_addr <= ADDRESS_LUT + 16'(2 * entry + 1);
+    reg_write <= 1'b1;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    request_edge = edge_count;
+    take_edge = clk_edge_after(1.5 * REG_PERIOD_NS) + 3;
+    start = take_edge - take_cycle;
+    if (start < edge_count + 2)
+      fail($sformatf("%s: no time to start an event for a commit taken in cycle %0d", test_name, take_cycle));
+    push_idle(int'(start - edge_count) - 2);
+    push_event(item, 156);
+    record = luts.push(entry, {data, staging_register}, take_edge, NEVER);
+  endtask
+
+  task automatic timed_commit(input int unsigned entry, input logic [31:0] data, input tower_event item,
+                              input int take_cycle);
+    logic [15:0] address;
+    longint      request_edge;
+    longint      start;
+    longint      done_edge;
+    logic [31:0] read_data;
+    bit          acknowledged;
+    int          record;
+    address = ADDRESS_LUT + 16'(2 * entry + 1);
+    raise_timed_commit(entry, data, item, take_cycle, request_edge, start, record);
+    complete_request($sformatf("write %04h", address), read_data, acknowledged, done_edge);
+    writes_done++;
+    check_lut_wait("commit", request_edge, done_edge, acknowledged);
+    if (!acknowledged)
+      fail($sformatf("%s: write %04h not acknowledged", test_name, address));
+    else if (done_edge <= start + LAST_LANE_CYCLE)
+      fail($sformatf("%s: commit taken in cycle %0d of the event at edge %0d acknowledged at edge %0d, %s",
+                     test_name, take_cycle, start, done_edge, "before the event's last LUT read"));
+    note_write_done(address, data, record, request_edge, done_edge);
+  endtask
 
   // A write that reg_rst_n cuts short is taken to complete in the core without reg_ack.
   task automatic register_write(input logic [15:0] address, input logic [31:0] data,
@@ -1307,6 +1368,61 @@ module tau_tb;
     push_event(merge_event, 160);
     wait_idle();
     check_counters();
+
+    // Blocks of high towers at every eta, in which neighbouring column sums of the 7 x 7 add
+    // to 4096 or more. Each threshold sits 2048 below the seed's isolation sum, so a sum that
+    // is 4096 out flips the isolated bit.
+    begin
+      tower_event  block_events [$];
+      int unsigned block_entries [$];
+      lut_entry_t  block_values [$];
+      for (int number = 0; number < 4; number++) begin
+        tower_event item;
+        item = new();
+        for (int index = 0; index < 7; index++)
+          item.add_block(index % 2, 5 + 10 * index, 4 * index + number);
+        item.pack();
+        block_events.push_back(item);
+      end
+
+      foreach (block_events[number]) begin
+        tau_candidate_t candidates [$];
+        int unsigned    overflow_count;
+        model.find_candidates(block_events[number].words, seed_register, merge_register, lanes, candidates,
+                              overflow_count);
+        if (candidates.size() != 7)
+          fail($sformatf("%s: block event %0d has %0d seeds, expected 7", test_name, number, candidates.size()));
+        foreach (candidates[index]) begin
+          tau_candidate_t found;
+          int             eta;
+          int unsigned    threshold;
+          int unsigned    inner;
+          int unsigned    middle;
+          found = candidates[index];
+          eta = int'(found.eta);
+          inner = 0;
+          middle = 0;
+          for (int row = int'(found.phi) - 3; row <= int'(found.phi) + 3; row++) begin
+            inner += model.tower(found.half, row, eta - 3) + model.tower(found.half, row, eta - 2);
+            middle += model.tower(found.half, row, eta) + model.tower(found.half, row, eta + 1);
+          end
+          threshold = (found.isolation > 2048) ? (found.isolation - 2048) * 256 / found.raw : 0;
+          if (inner < 4096 || (eta < ETAS - 1 && middle < 4096) || found.raw < 1024 || threshold == 0 ||
+              threshold > 1023)
+            fail($sformatf("%s: block at half %0d eta %0d has column pairs %0d and %0d, raw %0d, isolation %0d",
+                           test_name, found.half, eta, inner, middle, found.raw, found.isolation));
+          block_entries.push_back(found.lut_address);
+          block_values.push_back({10'(threshold), 10'd0, 12'd128, 32'h0});
+        end
+      end
+      foreach (block_entries[index])
+        load_entry(block_entries[index], block_values[index]);
+
+      foreach (block_events[index])
+        push_event(block_events[index], 156);
+      wait_idle();
+      check_counters();
+    end
   endtask
 
   // Seed overflow and its count
@@ -1732,6 +1848,16 @@ module tau_tb;
       wait_idle();
     end
 
+    // A commit that the core takes after the first scoring window has entered the engine and
+    // before it reaches the compactor, at three reg_clk phases
+    for (int index = 0; index < 3; index++) begin
+      lut_entry_t value;
+      value = hot_value(hot_entry, 50 + index);
+      write_register(ADDRESS_STAGING, value[31:0]);
+      timed_commit(hot_entry, value[63:32], late_events[index], LAST_OPEN_CYCLE + 1);
+    end
+    wait_idle();
+
     // Full reload in mid-traffic
     foreach (events[index])
       push_event(events[index], 156);
@@ -1953,12 +2079,41 @@ module tau_tb;
         fail($sformatf("%s: write held over reg_rst_n not acknowledged", test_name));
       note_write_done(ADDRESS_MERGE, 32'd27, record, request_edge, done_edge);
     end
+
+    // A request after the release must wait until the core has finished the cut commit, and
+    // must then read its own register. The core takes the commit in cycle 16 of an event, so
+    // the commit waits for the whole event and the port is back long before it is done.
+    begin
+      longint      request_edge;
+      longint      start;
+      longint      done_edge;
+      int          record;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      raise_timed_commit(152, 32'h5555_0001, events[0], 16, request_edge, start, record);
+      fork
+        complete_request("write 1131", read_data, acknowledged, done_edge);
+        begin
+          repeat (4) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      writes_done++;
+      if (acknowledged)
+        fail($sformatf("%s: the commit cut by reg_rst_n was acknowledged", test_name));
+      note_write_done(ADDRESS_LUT + 16'h0131, 32'h5555_0001, record, request_edge, done_edge + SETTLE);
+      check_register(ADDRESS_ID);
+    end
     wait_idle();
     check_register(ADDRESS_SEED);
     check_register(ADDRESS_MERGE);
     check_register(ADDRESS_STAGING);
     for (int lane = 0; lane < lanes; lane++)
-      for (int address = 300; address < 304; address++)
+      for (int address = 300; address < 306; address++)
         check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(address));
     check_counters();
   endtask
@@ -2183,9 +2338,9 @@ module tau_tb;
     #3.142;
     forever begin
       reg_clk = 1'b1;
-      #5.0;
+      #(REG_PERIOD_NS / 2.0);
       reg_clk = 1'b0;
-      #5.0;
+      #(REG_PERIOD_NS / 2.0);
     end
   endtask
 
