@@ -18,6 +18,10 @@ place_and_route = $(LAYPNR) -threads $(THREADS) -exit $(1)
 # $(1) file list, $(2) top, $(3) seed.
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
+# $(1) file list, $(2) top, $(3) seed, $(4) plusargs. A netlist runs from unknown state on the kit's
+# cell models with their specify blocks off.
+simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) -nospecify --timescale 1ns/1ps $(4)
+
 # EQUIVALENCE
 # $(1) run folder, $(2) netlist without scan outputs, $(3) synthesis stages (hints), $(4) Liberty files.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with its
@@ -53,3 +57,12 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+# TOOL CHECK
+# Each tool must answer for its version, or the build stops here.
+.PHONY: check-tools
+check-tools:
+	@$(GATESYN) --version > /dev/null
+	@$(LAYPNR) -version > /dev/null
+	@$(POPPY) --version > /dev/null
+	@$(EQCHECK) --version > /dev/null
