@@ -53,8 +53,6 @@ set_output_delay {*}$core_reference -max 4000 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
 # With scan_en at 0 the scan flop loads D whatever SI holds, so the SI checks are left out.
 set_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH*}]
-# Scan outputs have no function in this mode: the RTL ties them low and only the stitched chains drive them.
-set_false_path -to $scan_outputs
 
 # RESETS
 # Each reset only reaches its synchroniser here. It is bounded to one core cycle and has no hold check,

@@ -50,6 +50,8 @@ set_input_delay {*}$core_reference -min 0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -max 4000 $scan_outputs
 set_output_delay {*}$core_reference -min 0 $scan_outputs
+# With scan_en at 1 the scan flop loads SI whatever D holds, so the D checks are left out.
+set_disable_timing -from CLK -to D [get_lib_cells {*/SDFH*}]
 
 # RESETS
 # In test mode the resets bypass their synchronisers and reach the control flops. They stay

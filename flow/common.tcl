@@ -1,10 +1,19 @@
 source flow/settings.tcl
 
-proc read_libraries {} {
-  global tech_lef cell_lefs liberty_files
+# Up to placement the slow corner alone is timed. From the clock tree on, each corner of the list
+# gets its own Liberty, so repair sees setup and hold at both.
+proc read_libraries {{corners {}}} {
+  global tech_lef cell_lefs liberty_files corner_files
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
-  foreach lib $liberty_files { read_liberty $lib }
+  if {![llength $corners]} {
+    foreach lib $liberty_files { read_liberty $lib }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $corner_files $corner] { read_liberty -corner $corner $lib }
+  }
 }
 
 proc set_cell_choices {} {
@@ -19,16 +28,16 @@ proc set_wire_parasitics {} {
 }
 
 # Each stage starts from the checkpoint of the one before.
-proc open_checkpoint {stage} {
+proc open_checkpoint {stage {corners {}}} {
   global build_dir design_top
-  read_libraries
+  read_libraries $corners
   read_db $build_dir/$stage/$design_top.odb
   set_cell_choices
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners {}}} {
   global sdc_file
-  open_checkpoint $stage
+  open_checkpoint $stage $corners
   read_sdc $sdc_file
   set_wire_parasitics
 }
@@ -57,4 +66,47 @@ proc instances_of {master_name} {
     if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
   }
   return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+
+# Slacks by corner, area and cell counts of a stage, with its worst paths.
+proc report_stage_timing {reports} {
+  global tap_master
+  file mkdir $reports
+  set summary [open $reports/summary.rpt w]
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%s setup wns %.2f tns %.2f hold wns %.2f tns %.2f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end > $reports/setup_ends_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end > $reports/hold_ends_$corner.rpt
+  }
+  report_checks -path_delay max -scenes [lindex [sta::scenes] 0] -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+    > $reports/setup_paths.rpt
+  set cells 0
+  set area 0.0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master || [$master getType] eq "CORE_SPACER"} continue
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  tee -variable design_area -quiet report_design_area
+  puts $summary [format "standard cells %d, %.1f um2, SLVT %d" $cells $area $slvt]
+  puts $summary [string trim $design_area]
+  close $summary
+}
+
+# Scan enable is left free in repair sessions, and the scan input arcs timed, so that hold on the chains
+# is repaired too. Sign-off holds each mode by its own case analysis. Setup on the scan paths is left out,
+# because they have ten times the core period in shift mode, and so is the scan input of chain 0 into the
+# register domain, which only shift mode times, on a common edge. These exceptions stay in the session.
+proc time_scan_paths {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+  set_false_path -setup -to [get_pins */SI]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+  set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -clock reg_clk]
 }

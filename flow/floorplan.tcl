@@ -46,19 +46,46 @@ source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: %.1f um2 of macros, core %.3f x %.3f um, die %.3f x %.3f um, %d M7 bands" \
   $macro_area $core_width $core_height $die_width $die_height $band_count]
 
+# MACRO PIN TRACKS
+# The macro pins lie on M4 at the macro's edge and are reached along M4 tracks only. A macro is raised
+# by less than one track pitch from its planned place so that its pins sit on the tracks. Both columns
+# step by whole pitches, so one raise serves every macro of a column.
+proc track_raise {master y} {
+  set layer [[ord::get_db_tech] findLayer M4]
+  set pattern [[[ord::get_db_block] findTrackGrid $layer] getGridPatternY 0]
+  lassign $pattern origin count step
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $layer} continue
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set raise [expr {($origin - ([dbu $y] + $centre)) % $step}]
+        return [microns $raise]
+      }
+    }
+  }
+  return 0.0
+}
+
+proc whole_pitches {length} {
+  set pitch [microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+  return [expr {ceil($length / $pitch - 1e-6) * $pitch}]
+}
+
 # RING MACROS
 # One column flush with the west core edge, macro 0 at the south, mirrored so that the pins face east.
 set ring [instances_of $ring_master]
 if {[llength $ring] != 6} { error "expected six $ring_master macros, found [llength $ring]" }
 set ring_width [microns [[[lindex $ring 0] getMaster] getWidth]]
 set ring_height [microns [[[lindex $ring 0] getMaster] getHeight]]
-set ring_step [expr {$ring_height + 2 * $macro_halo}]
+set ring_step [whole_pitches [expr {$ring_height + 2 * $macro_halo}]]
 if {$core_lly + 6 * $ring_step - 2 * $macro_halo > $core_ury} {
   error "the ring column needs [expr {6 * $ring_step}] um and the core is $core_height um tall"
 }
+set ring_raise [track_raise [[lindex $ring 0] getMaster] $core_lly]
 set ring_bottoms {}
 foreach inst $ring {
-  set y [expr {$core_lly + [llength $ring_bottoms] * $ring_step}]
+  set y [expr {$core_lly + $ring_raise + [llength $ring_bottoms] * $ring_step}]
   place_macro -macro_name [$inst getName] -location [list $core_llx $y] -orientation MY -exact
   lappend ring_bottoms $y
 }
@@ -78,10 +105,10 @@ set lut_boxes {}
 for {set column 0} {$column < $lut_columns} {incr column} {
   set x [lindex $column_x $column]
   set members [lrange $luts [expr {$column * $lut_column_depth}] [expr {($column + 1) * $lut_column_depth - 1}]]
-  set y $core_lly
+  set y [expr {$core_lly + [track_raise [[lindex $members 0] getMaster] $core_lly]}]
   foreach inst $members {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column] -exact
-    set y [expr {$y + $lut_height + 2 * $macro_halo}]
+    set y [expr {$y + [whole_pitches [expr {$lut_height + 2 * $macro_halo}]]}]
   }
   lappend lut_boxes [list $x $core_lly [expr {$x + $lut_width}] [expr {$y - 2 * $macro_halo}]]
 }

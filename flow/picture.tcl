@@ -10,4 +10,4 @@ foreach net [[ord::get_db_block] getNets] {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
   }
 }
-save_image -width 1600 $::env(PICTURE)
+save_image -width 640 $::env(PICTURE)

@@ -127,27 +127,31 @@ proc place_beside {inst neighbour} {
   $inst setPlacementStatus PLACED
 }
 
-# The chain's tail takes over the buffer that drove the scan output low, or gets a new one.
-proc drive_scan_out {port_name tail} {
-  global db scan_out_buffer
+# In func and capture mode scan_en is held low, so the gate holds the scan output low and no path
+# reaches the port there. The buffers that drove the tied-low output go, with their tie cells. A buffer
+# of its own drives the port, because port buffering leaves out outputs that case analysis holds still.
+proc drive_scan_out {chain tail} {
+  global db scan_out_gate scan_out_buffer
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm $port_name] getNet]
-  set tail_net [output_net $tail QN]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach term [$port_net getITerms] {
     if {![$term isOutputSignal]} continue
     set driver [$term getInst]
+    $term disconnect
     if {[string match BUF* [[$driver getMaster] getName]]} {
       set old [[$driver findITerm A] getNet]
-      [$driver findITerm A] connect $tail_net
-      place_beside $driver $tail
+      odb::dbInst_destroy $driver
       remove_idle_ties $old
-      return
     }
-    $term disconnect
-    remove_idle_ties $port_net
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "${port_name}_buffer"]
-  [$buffer findITerm A] connect $tail_net
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_gate_$chain]
+  [$gate findITerm A] connect [output_net $tail QN]
+  [$gate findITerm B] connect [$block findNet scan_en]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $gated
+  place_beside $gate $tail
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $port_net
   place_beside $buffer $tail
 }
@@ -192,7 +196,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$inst findITerm SI] connect $previous_net
     set previous_net [output_net $inst QN]
   }
-  drive_scan_out "scan_out\[$chain\]" [lindex $flops end]
+  drive_scan_out $chain [lindex $flops end]
 }
 
 # REPORT

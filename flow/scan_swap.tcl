@@ -42,4 +42,15 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops to SDFH, [llength $unscanned] left out"
 foreach entry $unscanned { puts "  left out: $entry" }
 
+# CLOCK GATES
+# The RTL instantiates the RVT gate. Every clock cell is LVT, so each gate takes its LVT twin, which has
+# the same footprint and pins.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx\d+_ASAP7_75t)_R$} [[$inst getMaster] getName] -> stem]} continue
+  $inst swapMaster [$db findMaster ${stem}_L]
+  incr gates
+}
+puts "clock gates: $gates to LVT"
+
 save_stage scan

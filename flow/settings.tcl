@@ -9,26 +9,39 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set ring_master fakeram7_128x64
 set lut_master fakeram_256x64
-set liberty_files {}
-foreach vt {L R} {
-  lappend liberty_files \
-    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+foreach master [list $ring_master $lut_master] { lappend cell_lefs $platform_dir/lef/$master.lef }
+
+# Cells in LVT and RVT, macro views last because the first file sets the units. The macros have a
+# typical view only, so every corner takes it, with the SDC's 10% derate.
+proc corner_liberty {corner} {
+  global platform_dir ring_master lut_master
+  set files {}
+  foreach vt {L R} {
+    lappend files \
+      $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach master [list $ring_master $lut_master] { lappend files $platform_dir/lib/NLDM/$master.lib }
+  return $files
 }
-foreach master [list $ring_master $lut_master] {
-  lappend cell_lefs $platform_dir/lef/$master.lef
-  lappend liberty_files $platform_dir/lib/NLDM/$master.lib
-}
+set liberty_files [corner_liberty SS]
+set corner_files [dict create slow $liberty_files fast [corner_liberty FF]]
 
 # CELL CHOICE
 # Flops, latches and clock gates stay LVT. Cells of a third of a track or less crowd the pins.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* SDFL* *DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R ICG*_ASAP7_75t_R}
 
 # FLOORPLAN
-set cell_area_estimate 10000.0          ;# um2 of routed standard cells
+# The outline holds the routed cells, taps and macros at the target utilisation. With three lanes the
+# placed design held 10,220 um2 of standard cells. The trial outline allowed 6% for the clock tree,
+# hold buffers and repair after the tree and routing. On the first full pass they added 3.8%, to
+# 10,606 um2 of routed cells. With 91 um2 of taps and 4,274 um2 of macros, (10,606 + 91 + 4,274) / 0.52
+# gives a core of 28,790 um2. Snapped to whole M7 bands it is 200.6 um wide and 143.6 um tall.
+# The macro area is taken from the netlist.
+set cell_area_estimate 10697.0          ;# um2 of routed standard cells and taps
 set target_utilisation 0.52
 set aspect_ratio 1.4                    ;# width over height
 set site_name asap7sc7p5t
@@ -39,11 +52,39 @@ set lut_column_depth 2                  ;# LUT macros stacked in one column
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25                     ;# um, the kit's tap pitch
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_skew_bound 50                 ;# ps, the tree builder's own bound
+set clock_cluster_size 30
+set clock_cluster_diameter 40           ;# um
+# The mean is set on placement estimates, which read the tree 13 ps slower than the extracted
+# routing did on the first full passes, so the target sits about that much above the extracted mean
+# we aim at. That mean is kept near 327 ps, so that the latest register stays clear of 350 ps.
+set clock_mean_target 340               ;# ps at SS on estimates, for about 327 on extracted wires
+set clock_delay_buffer BUFx12_ASAP7_75t_L
+set clock_delay_step 20                 ;# ps that one root buffer adds at SS, roughly
+set clock_delay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_pin clk
+set macro_clock_lead 22                 ;# ps ahead of the registers that drive a macro
+set macro_clock_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_buffer_delays {45 95}         ;# ps at SS, fastest and slowest tap buffer into a macro clock pin
+set macro_wire_delay 0.3                ;# ps per um of branch wire, first guess
+set macro_tap_reach 80                  ;# um from a macro clock pin to the branches it may tap
+set macro_tap_tries 4
+
+# TIMING REPAIR
+set setup_margin 5                      ;# ps
+set hold_margin 10                      ;# ps, for the top's flat timing
+
 # ROUTING
 set top_layer M7
 set signal_layers M2-$top_layer
 set clock_layers M4-$top_layer
 set m7_band_tracks 32                   ;# reserved M7 tracks in each band, one band every three times that
+set route_adjustment 0.20               ;# share of each layer's tracks kept back at global route
+set route_setup_floor -18               ;# ps, least setup slack at global route for a detailed route (2% of the period)
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # PINS
 set tower_pin_layer M6
@@ -59,4 +100,5 @@ set place_seed 1
 set scan_chain_count 12
 set scan_balance 0.10                   ;# largest spread of chain lengths, as a share of the mean
 set lockup_master DLLx1_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L    ;# scan_out is the chain tail AND scan_en
 set scan_out_buffer BUFx4_ASAP7_75t_L

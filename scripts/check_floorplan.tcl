@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 # TARGETS
 set utilisation_limit 0.52
+set routed_tolerance 0.015
 set aspect_target 1.4
 set aspect_tolerance 0.05
 set least_keepout 1.0                   ;# um round every macro
@@ -10,6 +11,7 @@ set column_limit 2
 set chain_target 12
 set chain_spread_limit 0.10
 set reserved_share [expr {1.0 / 3}]
+set track_tolerance 0.048               ;# um, one M4 pitch, by which a macro may be raised onto the tracks
 
 set failures {}
 proc fail {text} {
@@ -65,8 +67,21 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The placed design may hold up to the target. The routed design, with its tree and hold buffers,
+# must land on the target within the routed tolerance.
+set stage placed
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set stage routed; break }
+}
 set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilisation > $utilisation_limit} { fail "utilisation [format %.3f $utilisation]" }
+if {$stage eq "placed"} {
+  set utilisation_range [list 0.0 $utilisation_limit]
+} else {
+  set utilisation_range [list [expr {$utilisation_limit - $routed_tolerance}] [expr {$utilisation_limit + $routed_tolerance}]]
+}
+lassign $utilisation_range least most
+puts [format "utilisation %.3f of the core at the %s stage, allowed %.3f to %.3f" $utilisation $stage $least $most]
+if {$utilisation < $least || $utilisation > $most} { fail [format "utilisation %.3f at the %s stage" $utilisation $stage] }
 
 # MACROS
 proc by_name {master_name} {
@@ -89,7 +104,7 @@ foreach inst $ring {
   lassign [box_um $inst] llx lly urx ury
   if {[$inst getOrient] ne "MY"} { fail "ring: [$inst getName] is [$inst getOrient], pins must face east" }
   if {abs($llx - $core_llx) > 0.01} { fail "ring: [$inst getName] not flush with the west core edge" }
-  if {$index == 0 && abs($lly - $core_lly) > 0.01} { fail "ring: macro 0 not at the south core edge" }
+  if {$index == 0 && ($lly < $core_lly || $lly - $core_lly > $track_tolerance)} { fail "ring: macro 0 not at the south core edge" }
   if {$lly < $previous_top} { fail "ring: [$inst getName] not north of the macro before it" }
   set previous_top $ury
   incr index
@@ -107,7 +122,7 @@ set column_x [lsort -real [dict keys $columns]]
 dict for {x members} $columns {
   if {[llength $members] > $column_limit} { fail "LUT: column at $x holds [llength $members]" }
   set bottom [tcl::mathfunc::min {*}[lmap inst $members { lindex [box_um $inst] 1 }]]
-  if {abs($bottom - $core_lly) > 0.01} { fail "LUT: column at $x does not start at the south core edge" }
+  if {$bottom < $core_lly || $bottom - $core_lly > $track_tolerance} { fail "LUT: column at $x does not start at the south core edge" }
 }
 set east [lindex $column_x end]
 set east_members [dict get $columns $east]
@@ -277,9 +292,20 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] eq $m7 && [in_band [$shape xMin] [$shape xMax]]} { fail "M7: [$net getName] wire in a reserved band"; break }
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [$shape getTechLayer] eq $m7 && [in_band [$shape xMin] [$shape xMax]]} {
+        fail "M7: [$net getName] wire in a reserved band"
+        set found 1
+        break
+      }
     }
   }
 }
@@ -301,8 +327,23 @@ proc clock_port {net} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
-# Scan pins and scan outputs behind a net, through buffers and inverters that repair may have put in between.
+# Whether a net comes from a port through buffers alone.
+proc from_port {net port_name} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {$port_name in [lmap bterm [$net getBTerms] { $bterm getName }]} { return 1 }
+    set driver ""
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Scan pins and scan outputs behind a net, through buffers and inverters that repair may have put in
+# between (clock inverters among them), and through the gate on the scan output.
+set gates {}
 proc chain_loads {net port_name} {
+  global gates
   set found {}
   set reached 0
   set queue [list $net]
@@ -315,7 +356,12 @@ proc chain_loads {net port_name} {
       set master [[[$term getInst] getMaster] getName]
       if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
         lappend found $term
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set out [[[$term getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+      } elseif {[string match AND2* $master] && $pin eq "A" && [from_port [[[$term getInst] findITerm B] getNet] scan_en]} {
+        # The scan output gate passes the chain only while scan_en is high.
+        lappend gates [$term getInst]
         set out [[[$term getInst] findITerm Y] getNet]
         if {$out ne "NULL"} { lappend queue $out }
       }
@@ -358,6 +404,7 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
     fail "scan: chain $chain holds $order"
   }
 }
+if {[llength [lsort -unique $gates]] != $chain_target} { fail "scan: [llength [lsort -unique $gates]] scan outputs gated by scan_en, not $chain_target" }
 set chained [tcl::mathop::+ {*}$lengths]
 if {$chained != $scan_flops} { fail "scan: $chained of $scan_flops scan flops are on the chains" }
 set mean [expr {double($chained) / $chain_target}]

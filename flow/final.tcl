@@ -1,0 +1,26 @@
+source flow/common.tcl
+open_checkpoint route {slow fast}
+set_wire_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set final $build_dir/final
+file mkdir $final
+
+# DATABASE
+# Written ahead of extraction, which drops the router's patches from the database it works on.
+write_db $final/$design_top.odb
+write_def $final/$design_top.def
+
+# NETLISTS
+# The logical netlist leaves out taps and fill, for simulation and equivalence. The physical one keeps
+# every cell and the supplies, for layout against schematic.
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $final/$design_top.v
+write_verilog -include_pwr_gnd $final/${design_top}_physical.v
+
+# PARASITICS
+# The kit has one set of extraction rules, so the corners share one extraction. Each corner still
+# gets its file under its own name.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow typical fast} { write_spef $final/${design_top}_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $final/${design_top}_$corner.spef }
+report_stage_timing $final

@@ -1,0 +1,26 @@
+source flow/common.tcl
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+# One corner alone is loaded, so the model gets that corner's clock-to-output and checks.
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib [corner_liberty $corner] { read_liberty $lib }
+read_db $build_dir/final/$design_top.odb
+set_wire_parasitics
+set ::clock_tree_built 1
+
+# The model is written from the functional constraints without the driving cells, which would
+# otherwise count a port driver into every arc.
+set constraints $views/func_no_driver.sdc
+set source [open $sdc_file]
+set target [open $constraints w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* $line]} { puts $target $line }
+}
+close $source
+close $target
+read_sdc $constraints
+read_spef $build_dir/final/${design_top}_[dict get {SS slow TT typical FF fast} $corner].spef
+write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
