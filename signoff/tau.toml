@@ -40,3 +40,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup*"]
 reason = "the lockup latch between the register-domain flops and the core flops of chain 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.req_level_q*"]
+reason = "request level of the register port into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.busy_q*", "u_config.done_q*"]
+reason = "busy and done levels of the core back to the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.held_*", "u_config.read_data_q*"]
+reason = "address, data and direction held while the request is up, read data held while done is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset pins bypass the synchronisers and drive the flops directly"
