@@ -552,9 +552,10 @@ The outline follows the data flow, west to east.
 Sizes
 ~~~~~
 
-Until the outline is derived from a routed pass we size the core from an
-estimate: 14,000 flops, about 10,000 um2 of routed cells (taps, clock tree and
-hold buffers included) and 4,980 um2 of macros.
+The outline is derived from the routed area of the first full pass (commit
+050f0c5), with three lanes. Before that pass the trial outline used the plan's
+estimate of 10,000 um2 of routed cells and 4,980 um2 of macros, which gave
+the same core.
 
 .. list-table::
    :header-rows: 1
@@ -563,18 +564,25 @@ hold buffers included) and 4,980 um2 of macros.
      - figure
    * - ring macros, 6 x 16.72 x 21.6 um
      - 2,167 um2
-   * - LUT macros, 4 x 16.72 x 42.0 um
-     - 2,809 um2
-   * - cells and macros
-     - about 14,980 um2
+   * - LUT macros, 3 x 16.72 x 42.0 um
+     - 2,107 um2
+   * - routed standard cells, clock tree and hold buffers included
+     - 10,606 um2
+   * - taps
+     - 91 um2
+   * - cells, taps and macros
+     - 14,971 um2
    * - core at 52% utilisation
-     - about 28,800 um2
-   * - core at 1.4:1
-     - about 201 x 144 um
+     - 28,790 um2
+   * - core at 1.4:1, snapped to rows and to whole M7 bands of 6.144 um
+     - 200.556 x 143.64 um (28,808 um2)
+   * - die, with a 1.08 um margin
+     - 202.752 x 145.8 um (29,561 um2)
 
-The ring column is 129.6 um tall and fits the core's height. A column of two
-LUT macros is 84 um tall, which leaves the north-east free for the sorter and
-the output bank.
+The routed design then fills 52.0% of the core, and the core's aspect ratio
+is 1.396. The ring column is 129.6 um tall and fits the core's height. A
+column of two LUT macros is 84 um tall, which leaves the north-east free for
+the sorter and the output bank.
 
 Power, routing and clock tree
 -----------------------------
