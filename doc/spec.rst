@@ -9,6 +9,10 @@ event every six bunch crossings, which is 168 core cycles. This document is
 the specification: the RTL, the reference model and the testbench are
 written from it. Ports and registers are listed in the interface notes.
 
+The RTL is frozen at commit 7b10d38. The first whole sign-off run on its
+layout called for no RTL change, so later RTL changes need a reason from a
+report, a review or a failing test.
+
 We keep the block flat. It holds about 50,000 cells and ten macros, and a
 partition boundary would cut the window engine, whose wiring is the hard
 part.

@@ -51,13 +51,13 @@ fill, with the utilisation of cells, taps and macros over the core.
      - ``03-first-full-pass.rst``
    * - first whole sign-off
      - 050f0c5
-     - sign-off
-     - see record
-     -
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS
+     - +31.0 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 10,620 um2, 52.0%
      - ``04-signoff-first-full-pass.rst``
 
 Stage run times of the first full pass on 8 threads: synthesis 35 s,
