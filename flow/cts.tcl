@@ -121,7 +121,7 @@ foreach inst $macros {
 }
 detailed_placement
 
-# Mean arrival of the registers that drive a macro, and the lead of its clock pin over them.
+# Mean arrival of the registers that drive a macro, and how far its clock pin runs ahead of them.
 proc driver_mean {tap} {
   set times [lmap start [lindex $tap 2] { arrival $start slow }]
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
