@@ -94,7 +94,8 @@ Minor
        corner.
      - Every port delay is written against the mean clock arrival at every
        corner.
-     - sign-off checks ``sdc`` and ``clocks``, own clock report
+     - sign-off checks ``sdc`` and ``clocks``, own clock report (DR-21
+       refines the slow corner)
    * - DR-11
      - ``(raw x gain) >> 8 + offset`` shifts by ``8 + offset``.
      - Written with the shift in parentheses.
@@ -118,7 +119,7 @@ Minor
      - Control flops with an asynchronous reset have no ASAP7 scan twin and
        fall out of the chains.
      - Only the reset synchronisers reset asynchronously.
-     - scan swap report (four unscanned flops), shift simulation (not yet run)
+     - scan swap report (four unscanned flops), ``make scan-sim``
    * - DR-16
      - Four lanes and 556 macro pins in a 14 um channel reach 68 to 83% local
        density.
@@ -132,3 +133,64 @@ Minor
        drive them.
      - hold buffer count after the clock tree and the skew report (not yet
        run)
+
+Second review
+-------------
+
+A second reading of the plan after the first full pass worked five more
+cases through it, and each held for the plan as written. The design already
+handled DR-20 and DR-22, so only the specification changed for them. DR-18
+and DR-19 changed the RTL, and DR-21 the constraints and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - DR-18
+     - Serious. A LUT commit is written and done is raised, then ``rst_n``
+       pulses before the port sees done. The reset clears the staging word,
+       and the repeated commit writes the right high half with a zero low
+       half into every lane.
+     - The staging word is kept through a core reset, like the LUT.
+     - ``reset_core`` (resets swept across the window between commit and
+       acknowledge, both halves read back in every lane)
+   * - DR-19
+     - Serious. The reset synchroniser asserts asynchronously and its output
+       is the synchronous reset of the control flops, so a falling ``rst_n``
+       can change it inside their setup window. Some reset a cycle late or go
+       metastable, among them the flops that drive the LUT enables.
+     - Two plain flops follow each reset synchroniser, so both edges reach
+       the control flops on a clock edge. The added cycles are in the
+       specification.
+     - bench assertion that the synchronised resets change only at a clock
+       edge, ``reset_core`` (reset falling inside a cycle during a commit)
+   * - DR-20
+     - Minor. A ``reg_req`` held high across ``reg_rst_n`` would wait forever
+       for an acknowledge if the port took requests on the rising edge of
+       ``reg_req``.
+     - Requests are taken by level. The specification now says so.
+     - ``reset_port`` (request held high through the reset until the
+       acknowledge)
+   * - DR-21
+     - Serious. At SS the top reads the ports against 350 ps after the clock
+       pin, but the constraints used our mean arrival. With a core mean of
+       327 ps the input budgets were 23 ps optimistic, and the ``reg_clk``
+       tree (mean 97 ps) let ``reg_ack`` change about 200 ps before the top's
+       hold edge.
+     - At SS each budget is widened by the gap between our mean and 350 ps.
+       The ``reg_clk`` tree is lifted to the core tree's mean by root
+       buffers.
+     - sign-off ``slack`` (output hold of the register port at SS), own clock
+       check of both tree means
+   * - DR-22
+     - Minor. A stray ``tower_first`` in cycle 150 of event A, then event B
+       in cycle 168. Measured from the stray, B would be rejected. It was
+       also open whether A or the stray start gets the error words.
+     - The spacing counts from the last accepted ``tower_first``. A rejected
+       one starts no event and gives no words, and voids the event in
+       flight.
+     - ``framing`` (A voided, B accepted, counts checked)

@@ -157,9 +157,12 @@ Inputs are sampled on the rising edge of ``clk``. An event is 144 consecutive
 words, the first with ``tower_first`` high, in the order row 0 half 0, row 0
 half 1, row 1 half 0 and so on up to row 71 half 1. The bus must then stay idle
 for at least 12 cycles, so ``tower_first`` comes at least 156 cycles after the
-previous one. The specification lists the framing errors and what follows
-them. A ``tower_first`` sampled in the first two rising edges that see
-``rst_n`` high is ignored, and one sampled at the third or later is accepted.
+last accepted one. A ``tower_first`` that comes earlier is rejected. It starts
+no event and gives no words of its own, and the event that it cuts into is
+sent as an error event. The specification lists the framing errors and what
+follows them. A ``tower_first`` sampled in the first four rising edges that
+see ``rst_n`` high is ignored, and one sampled at the fifth or later is
+accepted.
 
 Tau bus
 -------
@@ -188,8 +191,10 @@ sampled and outputs change on its rising edge.
    ``reg_rdata`` holds its value until the next acknowledge.
 
 The master raises the next ``reg_req`` only after ``reg_ack`` has fallen. The
-block may wait before it takes a request, because it takes one only when the
-core has finished the previous one. An access takes about eight ``reg_clk``
+block takes a request by level, when it samples ``reg_req`` high while
+``reg_ack`` is low, and not on a rising edge of ``reg_req``. It may wait before
+it takes a request, because it takes one only when the core has finished the
+previous one. An access takes about eight ``reg_clk``
 cycles when the core is idle, and a LUT access can wait for up to one event
 frame (168 ``clk`` cycles) on top.
 
@@ -250,7 +255,7 @@ acknowledge in both cases. Writes to read-only registers are ignored.
      - LUT staging word
      - [31:0]
      - read, write
-     - 0
+     - kept by ``rst_n``, unknown after power-up
    * - ``0x1000 + 2k``
      - LUT staging word (alias of ``0x0020``)
      - [31:0]
@@ -307,22 +312,34 @@ Requests that meet
        had not reached the port is performed again after the release, then
        acknowledged. This is safe because every write in the map is
        idempotent (a repeated clear may also clear counts made in between).
+       The LUT staging word survives the reset, so a repeated commit writes
+       the same 64-bit entry as the first one. A threshold write whose acknowledge
+       came before the core took the reset is undone by it, like all
+       configuration.
        An access whose acknowledge was already high keeps it until
        ``reg_req`` falls.
    * - register access across ``reg_rst_n``
-     - The port drops ``reg_ack`` and its request level at once and clears
-       ``reg_rdata``. An access that the core has taken completes there,
+     - The port takes the reset at the third rising edge of ``reg_clk``
+       after ``reg_rst_n`` falls. It then drops ``reg_ack`` and its request
+       level and clears ``reg_rdata``. An access that the core has taken completes there,
        without an acknowledge. After the release has passed the port's
        synchroniser the port waits three more ``reg_clk`` cycles, then takes
        a request once the core's busy and done are both low. A ``reg_req``
-       held high across the reset is then taken as a new request.
+       held high across the reset is then taken as a new request, performed
+       again and acknowledged.
    * - first ``tower_first`` after ``rst_n``
-     - Accepted when sampled at the third rising edge of ``clk`` that sees
+     - Accepted when sampled at the fifth rising edge of ``clk`` that sees
        ``rst_n`` high, or later. Earlier ones are ignored and not counted.
+   * - traffic as ``rst_n`` falls
+     - The core takes the reset at the third rising edge of ``clk`` after
+       ``rst_n`` falls. Words, accesses and output words of the two edges
+       before it are handled as normal, and the reset then clears what they
+       left in flight.
    * - first request after ``reg_rst_n``
      - Counting the first rising edge of ``reg_clk`` that sees ``reg_rst_n``
        high as edge 1, ``reg_req`` is first sampled for a new request at
-       edge 6.
+       edge 8. The port takes its reset at the third rising edge of
+       ``reg_clk`` after ``reg_rst_n`` falls.
 
 Test pins
 ---------

@@ -9,9 +9,13 @@ event every six bunch crossings, which is 168 core cycles. This document is
 the specification: the RTL, the reference model and the testbench are
 written from it. Ports and registers are listed in the interface notes.
 
-The RTL is frozen at commit 7b10d38. The first whole sign-off run on its
-layout called for no RTL change, so later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit 7b10d38. The first whole sign-off run on its
+layout called for no RTL change. A second review of the plan then showed two
+faults that directed tests confirm: a LUT commit repeated after a core reset
+used a staging word that the reset had cleared, and the reset reached the
+control flops asynchronously. Both were fixed in the RTL, and the frozen RTL
+is now the one that carries those fixes. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 We keep the block flat. It holds about 50,000 cells and ten macros, and a
 partition boundary would cut the window engine, whose wiring is the hard
@@ -416,11 +420,21 @@ An event in flight has a framing error when any of these happens:
 * a word with ``tower_first`` arrives in cycles 1 to 155,
 * a word without ``tower_first`` arrives in cycles 144 to 155.
 
-The first such error of an event adds one to the framing error count, and
-later errors of the same event add nothing. The event still runs to cycle 155
-and sends its two output words in cycles 170 and 171 with every slot zero and
-``tau_error`` high. A ``tower_first`` inside an event is not accepted, so the
-block then waits for the next ``tower_first`` after cycle 155.
+Event cycles always count from the last accepted ``tower_first``, so the
+shortest spacing of 156 cycles is measured from it and never from a rejected
+one. The first such error of an event adds one to the framing error count,
+and later errors of the same event add nothing. The event still runs to cycle
+155 and sends its two output words in cycles 170 and 171 with every slot zero
+and ``tau_error`` high. A ``tower_first`` in cycles 1 to 155 is rejected. It
+starts no event and gives no output words of its own, and it voids the event
+still being received or replayed. The next ``tower_first`` at cycle 156 or
+later starts an event as usual.
+
+For example, event A starts at cycle 0 and sends all 144 words, a stray
+``tower_first`` comes in cycle 150 and event B starts in cycle 168. A is
+voided and sends its two error words in cycles 170 and 171. B is accepted,
+because it comes 168 cycles after A, and gives its own words as normal. The
+framing error count rises by one and the event count by two.
 
 A word without ``tower_first`` while no event is in flight is a stray word.
 Each stray word adds one to the framing error count and is otherwise ignored.
@@ -445,23 +459,37 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port alone.
-Both assert asynchronously and release through a two-flop reset synchroniser,
-whose flops are the only ones with an asynchronous reset. Other control flops
-reset synchronously from the synchronised reset, and datapath flops have no
-reset. Clocks run during reset.
+Each reset pin clears a two-flop reset synchroniser asynchronously, and those
+flops are the only ones with an asynchronous reset. Its output then passes
+two plain flops on the same clock before it reaches the control flops, so the
+control flops see both the assertion and the release on a clock edge. The
+reset can then never change inside the setup window of a control flop, such
+as those that drive the LUT macros' enables. Control flops reset
+synchronously, and datapath flops have no reset. Clocks run during reset.
+
+Counting the first rising edge of the domain's clock after its reset pin falls
+as edge 1, the control flops take the reset at edge 3. Until then the domain
+runs as normal, so an access or a LUT commit that the core performs at edge 1
+or 2 completes cleanly. A pulse shorter than a clock period is still caught
+by the synchroniser's asynchronous clear.
 
 A core reset sets configuration to its defaults, counters to zero and every
-pipeline empty. LUT and ring contents are kept. An event in flight is lost and
-sends no output. While ``rst_n`` is low and until the release has passed the
-synchroniser, words are ignored, ``tau_valid`` stays low and no register access
-is taken. Counting the first rising edge of ``clk`` that samples ``rst_n``
-high as edge 1, a ``tower_first`` sampled at edge 3 or later is accepted and
-one sampled at edge 1 or 2 is ignored without an error count.
+pipeline empty. LUT and ring contents and the LUT staging word are kept. The
+staging word is kept because an access whose done was lost to the reset is
+performed again after the release, and a repeated commit must write the same
+entry. An event in flight is lost and sends no output. From the third edge
+after ``rst_n`` falls until the release has passed the synchronisers, words
+are ignored, ``tau_valid`` stays low and no register access is taken. Counting
+the first rising edge of ``clk`` that samples ``rst_n`` high as edge 1, a
+``tower_first`` sampled at edge 5 or later is accepted and one sampled at
+edges 1 to 4 is ignored without an error count.
 
 A register port reset returns the port to idle with ``reg_ack`` low.
 Configuration is kept. An access that the core has already taken completes
-there, without an acknowledge. The port's own timing after a reset is given in
-the interface notes.
+there, without an acknowledge. The port takes a request by level: once its
+reset wait is over, ``reg_req`` high with ``reg_ack`` low is a new request,
+so a request held high across the reset is performed again and acknowledged.
+The port's own timing after a reset is given in the interface notes.
 
 Clocking
 --------
@@ -500,11 +528,21 @@ Port timing
 
 Every output comes straight from a flop. Every input goes into a flop through
 at most one gate: the replay multiplexer on ``tower_data`` and the synchronous
-reset on ``tower_valid`` and ``tower_first``. The top references its I/O budgets to a clock 350 ps after our clock
-pin. The constraints write every port delay against the mean clock arrival at
-our registers at every corner, because at the fast corner the top's tree is
-as fast as ours. The tree is built to a mean of 320 to 350 ps at the slow
-corner, with the port registers within 30 ps of it.
+reset on ``tower_valid`` and ``tower_first``.
+
+At the slow corner the top references the I/O budgets of both clocks to a
+fixed point 350 ps after our clock pin. The constraints write every port
+delay against the mean clock arrival at our registers, and at the slow corner
+they widen each budget by the gap between that mean and 350 ps, on the side
+that the gap makes worse. With a mean of 327 ps, tower data really arrives
+at 350 + 357 ps, so each input's maximum delay grows by 23 ps, and the top
+captures at 350 ps, so each output's minimum delay falls to -23 ps. A mean
+above 350 ps would lower the input minimum and raise the output maximum
+instead. At the fast corner the top's tree is as fast as ours, so the delays
+count from our own mean there, without a gap. Both trees are built to a mean
+of 320 to 350 ps at the slow corner. The ``reg_clk`` tree is small, so it is
+lifted to that mean by buffers at its root, and ``reg_ack`` then changes well
+after the top's 350 ps reference.
 
 .. list-table::
    :header-rows: 1
@@ -602,5 +640,6 @@ Static IR drop is at most 3% per rail with 1.5 mW on each LUT macro and
 
 One tree from the clock pin reaches every flop and macro clock pin, with an
 insertion delay of at most 350 ps and skew of at most 80 ps at the slow
-corner. The macro clock pins are tapped up to 40 ps ahead of the flops that
+corner. The ``reg_clk`` tree is lifted by a chain of buffers at its root to
+the same mean arrival as the core tree, for the port timing above. The macro clock pins are tapped up to 40 ps ahead of the flops that
 drive them, inside the skew limit, to give their inputs hold margin.

@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1_q;
   logic stage2_q;
+  logic settled;
 
   // These are the only flops with an asynchronous reset, so they stay off the scan chains
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -20,7 +21,15 @@ module reset_sync (
     end
   end
 
+  // The assertion above is asynchronous, so it passes two more flops before the control flops.
+  // They then take both edges of the reset on a clock edge.
+  sync_2ff u_sync_assert (
+    .clk (clk),
+    .d   (stage2_q),
+    .q   (settled)
+  );
+
   // Test mode takes the pin directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  assign rst_n_out = test_mode ? rst_n_in : settled;
 
 endmodule

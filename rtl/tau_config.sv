@@ -101,7 +101,6 @@ module tau_config #(
     if (!rst_n) begin
       seed_threshold <= 9'd10;
       merge_threshold <= 13'd20;
-      staging <= 32'd0;
     end else if (register_write) begin
       if (cmd_addr == 16'h0001) begin
         seed_threshold <= cmd_wdata[8:0];
@@ -109,9 +108,14 @@ module tau_config #(
       if (cmd_addr == 16'h0002) begin
         merge_threshold <= cmd_wdata[12:0];
       end
-      if (staging_write) begin
-        staging <= cmd_wdata;
-      end
+    end
+  end
+
+  // The staging word is kept through a core reset, like the LUT. A commit whose done was lost to
+  // the reset is performed again after it, and must write the same low half.
+  always_ff @(posedge clk) begin
+    if (register_write & staging_write) begin
+      staging <= cmd_wdata;
     end
   end
 
