@@ -27,6 +27,12 @@ module tau_tb;
   localparam int ACK_RELEASE_EDGES = 2;    // reg_clk edges from reg_req sampled low to reg_ack low
   localparam longint SETTLE = 250;         // clk edges after which an event's counts are final
 
+  // Reset timing, in edges of the domain clock
+  localparam int CORE_RESET_EDGE = 3;      // edge after rst_n falls at which the core takes the reset
+  localparam int FIRST_TOWER_EDGE = 5;     // first edge after the release that accepts tower_first
+  localparam int PORT_RESET_EDGE = 3;      // reg_clk edge after reg_rst_n falls at which the port takes it
+  localparam int FIRST_REQUEST_EDGE = 8;   // first reg_clk edge after the release that samples reg_req
+
   typedef enum {
     KIND_ID, KIND_SEED, KIND_MERGE, KIND_EVENTS, KIND_OVERFLOWS, KIND_FRAMING, KIND_STAGING,
     KIND_LUT_LOW, KIND_LUT_COMMIT, KIND_READBACK, KIND_UNMAPPED
@@ -61,6 +67,7 @@ module tau_tb;
   int unsigned seed = 1;
   real         period_ns = 0.893;
   real         watchdog_us = 200.0;
+  int unsigned failure_limit = 25;
   int unsigned lanes = 4;
 
   // CLOCKS, RESETS AND PORTS
@@ -121,7 +128,7 @@ module tau_tb;
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL [%0.3f ns, clk edge %0d] %s", $realtime, edge_count, message);
-    if (failures >= 25) begin
+    if (failures >= failure_limit) begin
       $display("BENCH FAIL %s stopped after %0d failures", test_name, failures);
       $finish;
     end
@@ -141,6 +148,7 @@ module tau_tb;
   int unsigned seed_register = 10;
   int unsigned merge_register = 20;
   logic [31:0] staging_register = '0;
+  bit          staging_known = 0;         // kept by rst_n, unknown until written
   lut_entry_t  lut_register [LUT_ENTRIES];
   bit          lut_register_known [LUT_ENTRIES];
 
@@ -203,6 +211,7 @@ module tau_tb;
   // TOWER BUS MONITOR
 
   int unsigned rst_high_edges = 0;
+  int unsigned core_take_countdown = 0;
   bit          core_in_reset = 0;
   longint      core_reset_edge = 0;
   longint      core_release_edge = 0;
@@ -226,30 +235,45 @@ module tau_tb;
   longint         last_word_edges [$];
   longint         first_word_edges [$];
 
+  // A pulse that no clock edge samples still reaches the core, so the fall is caught here
+  always @(negedge rst_n)
+    if (core_take_countdown == 0)
+      core_take_countdown = CORE_RESET_EDGE;
+
+  // Edges before the take run as normal, so the take edge still checks the outputs left by
+  // the edge before it. Its own inputs are lost to the reset.
   always @(posedge clk) begin
-    bit first_reset_edge;
+    bit take;
     edge_count++;
     last_edge_time = $realtime;
-    first_reset_edge = 0;
+    take = 0;
 
-    if (rst_n !== 1'b1) begin
-      if (!core_in_reset) begin
-        first_reset_edge = 1;
-        core_reset();
-      end
-      core_in_reset = 1;
+    if (rst_n !== 1'b1)
       rst_high_edges = 0;
-    end else begin
-      if (core_in_reset)
-        core_release_edge = edge_count;
-      core_in_reset = 0;
+    else
       rst_high_edges++;
-      if (rst_high_edges >= 3)
-        sample_tower_bus();
+    if (core_take_countdown > 0) begin
+      core_take_countdown--;
+      take = (core_take_countdown == 0);
     end
 
-    if (output_checks_on && !first_reset_edge)
+    if (output_checks_on)
       check_outputs();
+    if (take) begin
+      core_reset();
+      core_in_reset = 1;
+      if (rst_high_edges > 0)
+        core_release_edge = edge_count - rst_high_edges + 1;
+    end else if (core_in_reset) begin
+      if (rst_high_edges == 1)
+        core_release_edge = edge_count;
+      if (rst_high_edges >= FIRST_TOWER_EDGE) begin
+        core_in_reset = 0;
+        sample_tower_bus();
+      end
+    end else begin
+      sample_tower_bus();
+    end
     settle_counter_reads(0);
   end
 
@@ -265,7 +289,6 @@ module tau_tb;
     framing_counter.reset(edge_count);
     seed_register = 10;
     merge_register = 20;
-    staging_register = '0;
     void'(thresholds.push(10, 20, edge_count, edge_count));
   endfunction
 
@@ -460,24 +483,46 @@ module tau_tb;
   // REGISTER PORT CHECKER
 
   int unsigned port_high_edges = 0;
-  int unsigned port_low_edges = 0;
+  int unsigned port_take_countdown = 0;
+  bit          port_taking = 0;
+  bit          port_in_reset = 0;
+  bit          port_reset_seen = 0;
   int unsigned request_low_edges = 0;
   bit          register_checks_on = 0;
   logic        previous_ack = 1'b0;
   logic        previous_req = 1'b0;
   logic [31:0] previous_rdata = '0;
 
+  always @(negedge reg_rst_n)
+    if (port_take_countdown == 0)
+      port_take_countdown = PORT_RESET_EDGE;
+
+  // The port runs as normal up to the edge at which it takes the reset, and its outputs are
+  // cleared from the next edge until the release.
   always @(posedge reg_clk) begin
-    if (reg_rst_n !== 1'b1) begin
-      port_low_edges++;
+    bit take;
+    take = 0;
+    if (reg_rst_n !== 1'b1)
       port_high_edges = 0;
-      if (register_checks_on && port_low_edges >= 2 && (reg_ack !== 1'b0 || reg_rdata !== '0))
-        fail($sformatf("%s: port in reset with reg_ack %b reg_rdata %08h", test_name, reg_ack, reg_rdata));
-    end else begin
-      port_low_edges = 0;
+    else
       port_high_edges++;
-      if (register_checks_on && port_high_edges >= 2)
-        check_port();
+    port_taking = (port_take_countdown > 0);
+    if (port_take_countdown > 0) begin
+      port_take_countdown--;
+      take = (port_take_countdown == 0);
+    end
+
+    if (port_in_reset) begin
+      if (register_checks_on && (reg_ack !== 1'b0 || reg_rdata !== '0))
+        fail($sformatf("%s: port in reset with reg_ack %b reg_rdata %08h", test_name, reg_ack, reg_rdata));
+      if (port_high_edges > 0)
+        port_in_reset = 0;
+    end else if (register_checks_on && port_reset_seen) begin
+      check_port();
+    end
+    if (take) begin
+      port_in_reset = 1;
+      port_reset_seen = 1;
     end
     previous_ack = reg_ack;
     previous_req = reg_req;
@@ -491,7 +536,7 @@ module tau_tb;
       fail($sformatf("%s: reg_ack is %b", test_name, reg_ack));
     if (ack_rose && previous_req !== 1'b1)
       fail($sformatf("%s: reg_ack rose without a request", test_name));
-    if (ack_rose && port_high_edges <= 7)
+    if (ack_rose && !port_taking && port_high_edges <= FIRST_REQUEST_EDGE + 1)
       fail($sformatf("%s: reg_ack at edge %0d after reg_rst_n, before the port may take a request",
                      test_name, port_high_edges));
     if (reg_rdata !== previous_rdata && !ack_rose)
@@ -581,13 +626,19 @@ module tau_tb;
     release_request(acknowledged);
   endtask
 
+  function automatic logic [31:0] staged_word();
+    if (!staging_known)
+      fail($sformatf("%s: LUT commit before the staging word was written", test_name));
+    return staging_register;
+  endfunction
+
   // History records go in when reg_req rises, so events that start while the access is
   // in flight see it as possible.
   function automatic int note_write_request(logic [15:0] address, logic [31:0] data, longint request_edge);
     case (register_kind(address))
       KIND_SEED: return thresholds.push(data[8:0], merge_register, request_edge, NEVER);
       KIND_MERGE: return thresholds.push(seed_register, data[12:0], request_edge, NEVER);
-      KIND_LUT_COMMIT: return luts.push(address[8:1], {data, staging_register}, request_edge, NEVER);
+      KIND_LUT_COMMIT: return luts.push(address[8:1], {data, staged_word()}, request_edge, NEVER);
       default: return -1;
     endcase
   endfunction
@@ -611,9 +662,12 @@ module tau_tb;
     case (kind)
       KIND_SEED: seed_register = data[8:0];
       KIND_MERGE: merge_register = data[12:0];
-      KIND_STAGING, KIND_LUT_LOW: staging_register = data;
+      KIND_STAGING, KIND_LUT_LOW: begin
+        staging_register = data;
+        staging_known = 1;
+      end
       KIND_LUT_COMMIT: begin
-        lut_register[address[8:1]] = {data, staging_register};
+        lut_register[address[8:1]] = {data, staged_word()};
         lut_register_known[address[8:1]] = 1;
       end
       KIND_OVERFLOWS: overflow_counter.clear(request_edge, done_edge);
@@ -624,7 +678,7 @@ module tau_tb;
     if (record < 0)
       return;
     if (repeated && kind == KIND_LUT_COMMIT)
-      void'(luts.push(address[8:1], {data, staging_register}, request_edge, done_edge));
+      void'(luts.push(address[8:1], {data, staged_word()}, request_edge, done_edge));
     else if (repeated)
       void'(thresholds.push(seed_register, merge_register, request_edge, done_edge));
     else if (kind == KIND_LUT_COMMIT)
@@ -673,7 +727,7 @@ module tau_tb;
       fail($sformatf("%s: no time to start an event for a commit taken in cycle %0d", test_name, take_cycle));
     push_idle(int'(start - edge_count) - 2);
     push_event(item, 156);
-    record = luts.push(entry, {data, staging_register}, take_edge, NEVER);
+    record = luts.push(entry, {data, staged_word()}, take_edge, NEVER);
   endtask
 
   task automatic timed_commit(input int unsigned entry, input logic [31:0] data, input tower_event item,
@@ -733,7 +787,12 @@ module tau_tb;
       KIND_ID: expected = ID_VALUE;
       KIND_SEED: expected = seed_register;
       KIND_MERGE: expected = merge_register;
-      KIND_STAGING: expected = staging_register;
+      KIND_STAGING: begin
+        // Only the acknowledge is checked before the first write
+        if (!staging_known)
+          return;
+        expected = staging_register;
+      end
       KIND_READBACK: begin
         int unsigned entry;
         entry = (address - ADDRESS_READBACK) & 16'h01ff;
@@ -764,17 +823,22 @@ module tau_tb;
       fail($sformatf("%s: read %04h returned %08h, expected %08h", test_name, address, value, expected));
   endfunction
 
-  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
-    longint request_edge;
-    longint done_edge;
-    bit     acknowledged;
+  task automatic fetch_register(input logic [15:0] address, output logic [31:0] value, output bit acknowledged,
+                                output longint request_edge, output longint done_edge);
     raise_request(1'b0, address, 32'h0, request_edge);
     complete_request($sformatf("read %04h", address), value, acknowledged, done_edge);
     if (register_kind(address) == KIND_READBACK)
       check_lut_wait("readback", request_edge, done_edge, acknowledged);
     if (!acknowledged)
       fail($sformatf("%s: read %04h not acknowledged", test_name, address));
-    else
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    longint request_edge;
+    longint done_edge;
+    bit     acknowledged;
+    fetch_register(address, value, acknowledged, request_edge, done_edge);
+    if (acknowledged)
       check_read(address, value, request_edge, done_edge);
   endtask
 
@@ -808,7 +872,7 @@ module tau_tb;
 
   // The staging word goes through the alias on odd entries, to cover both addresses.
   task automatic load_entry(input int unsigned entry, input lut_entry_t value);
-    if (staging_register !== value[31:0])
+    if (!staging_known || staging_register !== value[31:0])
       write_register(entry[0] ? ADDRESS_LUT + 16'(2 * entry) : ADDRESS_STAGING, value[31:0]);
     write_register(ADDRESS_LUT + 16'(2 * entry + 1), value[63:32]);
   endtask
@@ -1596,6 +1660,34 @@ module tau_tb;
     check_counters();
     write_register(ADDRESS_FRAMING, 32'h0);
     check_register(ADDRESS_FRAMING);
+
+    // A tower_first in cycle 150 voids the event, and the next one in cycle 168 starts an
+    // event because cycles count from the last accepted tower_first
+    begin
+      logic [31:0] events_before;
+      logic [31:0] events_after;
+      logic [31:0] errors_before;
+      logic [31:0] errors_after;
+      int unsigned checked_before;
+      int unsigned voided_before;
+      read_register(ADDRESS_EVENTS, events_before);
+      read_register(ADDRESS_FRAMING, errors_before);
+      checked_before = events_checked;
+      voided_before = error_events_checked;
+      push_event(good[1], 150);
+      push_cycle(1'b1, 1'b1, good[2].words[0]);
+      push_idle(17);
+      push_event(good[2], 156);
+      wait_idle();
+      read_register(ADDRESS_EVENTS, events_after);
+      read_register(ADDRESS_FRAMING, errors_after);
+      if (events_after - events_before != 2 || errors_after - errors_before != 1)
+        fail($sformatf("%s: stray tower_first in cycle 150 gave %0d events and %0d framing errors, expected 2 and 1",
+                       test_name, events_after - events_before, errors_after - errors_before));
+      if (events_checked - checked_before != 2 || error_events_checked - voided_before != 1)
+        fail($sformatf("%s: stray tower_first in cycle 150 gave %0d output pairs, %0d with tau_error, expected 2 and 1",
+                       test_name, events_checked - checked_before, error_events_checked - voided_before));
+    end
   endtask
 
   function automatic string early_rows(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold);
@@ -1879,6 +1971,87 @@ module tau_tb;
     check_counters();
   endtask
 
+  task automatic check_lut_contents();
+    for (int entry = 0; entry < LUT_ENTRIES; entry++)
+      if (lut_register_known[entry])
+        for (int lane = 0; lane < lanes; lane++) begin
+          check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entry));
+          check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entry + 1));
+        end
+  endtask
+
+  // Commits cut by rst_n between the write and reg_ack. The pulse starts at a different delay
+  // after reg_req for each entry, so some fall between the commit and the acknowledge and some
+  // lose the core's done, which makes the core write the entry again after the release.
+  task automatic cut_commits();
+    int unsigned entries [$];
+    lut_entry_t  values [$];
+
+    for (int sweep = 0; sweep < 12; sweep++) begin
+      int unsigned entry;
+      lut_entry_t  value;
+      logic [15:0] address;
+      longint      request_edge;
+      longint      done_edge;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      int          record;
+
+      entry = 232 + sweep;
+      value = {32'hb000_0000 | 32'(sweep * 32'h0101_0101), 32'ha000_0000 | 32'(sweep * 32'h0011_0011)};
+      address = ADDRESS_LUT + 16'(2 * entry + 1);
+      write_register(sweep[0] ? ADDRESS_LUT + 16'(2 * entry) : ADDRESS_STAGING, value[31:0]);
+      entries.push_back(entry);
+      values.push_back(value);
+
+      raise_request(1'b1, address, value[63:32], request_edge);
+      record = note_write_request(address, value[63:32], request_edge);
+      fork
+        complete_request($sformatf("write %04h", address), read_data, acknowledged, done_edge);
+        begin
+          wait_clocks(12 + 3 * sweep);
+          #0.3;
+          rst_n = 1'b0;
+          wait_clocks(12);
+          #0.3;
+          rst_n = 1'b1;
+        end
+      join
+      writes_done++;
+      if (!acknowledged)
+        fail($sformatf("%s: write %04h cut by rst_n not acknowledged", test_name, address));
+      else if (read_data !== 32'h0)
+        fail($sformatf("%s: write %04h returned reg_rdata %08h", test_name, address, read_data));
+      note_write_done(address, value[63:32], record, request_edge, done_edge);
+
+      wait_clocks(40);
+    end
+
+    // Both halves in every lane
+    foreach (entries[index]) begin
+      string wrong;
+      wrong = "";
+      if (lut_register[entries[index]] !== values[index])
+        fail($sformatf("%s: the bench holds %016h for entry %0d, written as %016h", test_name,
+                       lut_register[entries[index]], entries[index], values[index]));
+      for (int lane = 0; lane < lanes; lane++)
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] value;
+          bit          acknowledged;
+          longint      request_edge;
+          longint      done_edge;
+          fetch_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * entries[index] + half), value,
+                         acknowledged, request_edge, done_edge);
+          reads_checked++;
+          if (acknowledged && value !== values[index][32 * half +: 32])
+            wrong = {wrong, $sformatf(" lane %0d half %0d %08h", lane, half, value)};
+        end
+      if (wrong != "")
+        fail($sformatf("%s: entry %0d committed as %016h across rst_n reads back%s", test_name, entries[index],
+                       values[index], wrong));
+    end
+  endtask
+
   // Core reset alone
   task automatic test_reset_core();
     tower_event  events [$];
@@ -1930,6 +2103,41 @@ module tau_tb;
     end
     load_lut(9);
 
+    // Reset falling inside a clk cycle while a commit waits for the lanes
+    write_register(ADDRESS_STAGING, 32'h0c0f_fee0);
+    begin
+      int unsigned base;
+      bit     acknowledged;
+      longint done_edge;
+      base = events_accepted;
+      for (int index = 0; index < 4; index++)
+        push_event(events[index], 156);
+      wait_event_cycle(base + 2, 30);
+      fork
+        register_write(ADDRESS_LUT + 16'd453, 32'h5eed_0002, acknowledged, done_edge);
+        begin
+          wait_clocks(60);
+          @(posedge clk);
+          #0.3;
+          rst_n = 1'b0;
+          wait_clocks(20);
+          drive_queue.delete();
+          wait_clocks(20);
+          @(posedge clk);
+          #0.3;
+          rst_n = 1'b1;
+        end
+      join
+      if (!acknowledged || done_edge <= core_release_edge)
+        fail($sformatf("%s: the commit cut by rst_n inside a cycle was acknowledged at edge %0d, release at %0d",
+                       test_name, done_edge, core_release_edge));
+    end
+    check_lut_contents();
+    push_event(events[4], 156);
+    push_event(events[5], 156);
+    wait_idle();
+    check_counters();
+
     // Access in the first cycle after release
     @(negedge clk);
     rst_n = 1'b0;
@@ -1940,8 +2148,8 @@ module tau_tb;
     check_register(ADDRESS_MERGE);
     check_register(ADDRESS_SEED);
 
-    // Lone tower_first words at edges 1 and 2, an event at edge 3. A word pushed one cycle
-    // before the release is on the bus for edge 1.
+    // Lone tower_first words at every edge before the first accepted one, then an event. A
+    // word pushed one cycle before the release is on the bus for edge 1.
     @(negedge clk);
     rst_n = 1'b0;
     wait_clocks(12);
@@ -1949,7 +2157,8 @@ module tau_tb;
     push_words(events[3], 0, 0, 1);
     @(negedge clk);
     rst_n = 1'b1;
-    push_words(events[4], 0, 0, 1);
+    for (int index = 2; index < FIRST_TOWER_EDGE; index++)
+      push_words(events[4], 0, 0, 1);
     push_event(events[4], 156);
     wait_idle();
     check_counters();
@@ -2013,6 +2222,12 @@ module tau_tb;
         check_read(ADDRESS_MERGE, read_data, request_edge, done_edge);
     end
     push_event(events[0], 156);
+    wait_idle();
+    check_counters();
+
+    // Commits cut between the write and reg_ack
+    cut_commits();
+    push_event(events[1], 156);
     wait_idle();
     check_counters();
   endtask
@@ -2109,12 +2324,121 @@ module tau_tb;
       check_register(ADDRESS_ID);
     end
     wait_idle();
+
+    // Commit held in the core with reg_req high across reg_rst_n, which the port must take
+    // again after its reset wait and acknowledge
+    write_register(ADDRESS_LUT + 16'd308, 32'h0000_6666);
+    begin
+      longint      request_edge;
+      longint      start;
+      longint      done_edge;
+      int          record;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      bit          acknowledged_early;
+      bit          port_released;
+      int          waited;
+      raise_timed_commit(154, 32'h7777_0001, events[1], 16, request_edge, start, record);
+      acknowledged = 0;
+      acknowledged_early = 0;
+      port_released = 0;
+      fork
+        begin
+          waited = 0;
+          forever begin
+            @(posedge reg_clk);
+            if (reg_ack === 1'b1 && reg_rst_n === 1'b1) begin
+              read_data = reg_rdata;
+              acknowledged = 1;
+              acknowledged_early = !port_released;
+              break;
+            end
+            if (port_released)
+              waited++;
+            if (waited > REGISTER_TIMEOUT) begin
+              fail($sformatf("%s: commit held over reg_rst_n: no reg_ack within %0d reg_clk cycles",
+                             test_name, REGISTER_TIMEOUT));
+              break;
+            end
+          end
+          done_edge = edge_count;
+        end
+        begin
+          repeat (4) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          repeat (3) @(posedge reg_clk);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          port_released = 1;
+        end
+      join
+      release_request(acknowledged);
+      writes_done++;
+      if (!acknowledged)
+        fail($sformatf("%s: commit held over reg_rst_n not acknowledged", test_name));
+      else if (acknowledged_early)
+        fail($sformatf("%s: commit held over reg_rst_n acknowledged before the reset", test_name));
+      else if (read_data !== 32'h0)
+        fail($sformatf("%s: commit held over reg_rst_n returned reg_rdata %08h", test_name, read_data));
+      else if (done_edge <= start + LAST_LANE_CYCLE)
+        fail($sformatf("%s: commit held over reg_rst_n acknowledged at edge %0d, before the lanes of the event at %0d",
+                       test_name, done_edge, start));
+      note_write_done(ADDRESS_LUT + 16'h0135, 32'h7777_0001, record, request_edge, done_edge);
+    end
+    wait_idle();
+
+    // Read held across reg_rst_n with the core idle. Its reg_ack must come as many edges after
+    // edge FIRST_REQUEST_EDGE as that of a read raised in idle comes after its sampling edge.
+    begin
+      int          idle_edges;
+      int          held_edges;
+      logic [31:0] read_data;
+      @(negedge reg_clk);
+      reg_addr <= ADDRESS_ID;
+      reg_write <= 1'b0;
+      reg_wdata <= 32'h0;
+      reg_req <= 1'b1;
+      idle_edges = 0;
+      do begin
+        @(posedge reg_clk);
+        idle_edges++;
+      end while (reg_ack !== 1'b1 && idle_edges <= REGISTER_TIMEOUT);
+      read_data = reg_rdata;
+      release_request(1'b1);
+      check_read(ADDRESS_ID, read_data, edge_count, edge_count);
+
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      reg_req <= 1'b1;
+      repeat (4) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      held_edges = 0;
+      do begin
+        @(posedge reg_clk);
+        held_edges++;
+      end while (reg_ack !== 1'b1 && held_edges <= REGISTER_TIMEOUT);
+      read_data = reg_rdata;
+      release_request(1'b1);
+      check_read(ADDRESS_ID, read_data, edge_count, edge_count);
+
+      if (idle_edges > REGISTER_TIMEOUT || held_edges > REGISTER_TIMEOUT)
+        fail($sformatf("%s: ID read not acknowledged, %0d edges in idle and %0d held across reg_rst_n", test_name,
+                       idle_edges, held_edges));
+      else if (held_edges < FIRST_REQUEST_EDGE + idle_edges - 2 || held_edges > FIRST_REQUEST_EDGE + idle_edges)
+        fail($sformatf("%s: read held across reg_rst_n acknowledged at edge %0d after the release, expected %0d from a latency of %0d edges",
+                       test_name, held_edges, FIRST_REQUEST_EDGE + idle_edges - 1, idle_edges - 1));
+    end
     check_register(ADDRESS_SEED);
     check_register(ADDRESS_MERGE);
     check_register(ADDRESS_STAGING);
-    for (int lane = 0; lane < lanes; lane++)
+    for (int lane = 0; lane < lanes; lane++) begin
       for (int address = 300; address < 306; address++)
         check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(address));
+      check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'd308);
+      check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'd309);
+    end
     check_counters();
   endtask
 
@@ -2314,6 +2638,7 @@ module tau_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
     fork
       run_core_clock();
       run_register_clock();

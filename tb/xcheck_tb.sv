@@ -8,7 +8,7 @@ module xcheck_tb;
   localparam real REG_PHASE = 3.3;       // ns, first reg_clk edge, away from clk edges
   localparam real UNKNOWN_RUN = 10.2;    // ns of clocks with every input unknown
   localparam real RESET_HOLD = 100.0;    // ns of both resets with clocks running
-  localparam int  JUDGED_AFTER = 1;      // edge 1 is the first rising edge with the reset asserted
+  localparam int  JUDGED_AFTER = 3;      // control flops take the reset at edge 3 of its assertion
   localparam int  READ_AT = 150;         // clk edges after the core release
   localparam int  RUN_AFTER = 400;       // clk edges after the core release
   localparam int  ACK_TIMEOUT = 40;      // reg_clk edges
