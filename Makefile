@@ -16,6 +16,7 @@ export PLATFORM_DIR
 RTL_FILES = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 MODE_SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+FUNC_SDC := constraints/func.sdc constraints/reference.tcl
 LIBERTY_FILES = $(shell echo 'source flow/settings.tcl; puts $$liberty_files' | tclsh)
 
 # CONTENT STAMPS
@@ -48,7 +49,7 @@ endef
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
-$(BUILD)/synth/inputs.sha: tools/synth.tcl flow/settings.tcl constraints/func.sdc $(RTL_LIST) $(RTL_FILES) FORCE
+$(BUILD)/synth/inputs.sha: tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $(RTL_LIST) $(RTL_FILES) FORCE
 	$(update_stamp)
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
@@ -57,7 +58,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
-$(BUILD)/floorplan/inputs.sha: flow/floorplan.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/synth/$(TOP).v FORCE
+$(BUILD)/floorplan/inputs.sha: flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/synth/$(TOP).v FORCE
 	$(update_stamp)
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
@@ -84,7 +85,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
 # GLOBAL PLACEMENT
 global: $(BUILD)/global/$(TOP).odb
 
-$(BUILD)/global/inputs.sha: flow/global_place.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/scan/$(TOP).odb FORCE
+$(BUILD)/global/inputs.sha: flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/scan/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(BUILD)/global/$(TOP).odb: $(BUILD)/global/inputs.sha
@@ -102,7 +103,7 @@ $(BUILD)/stitch/$(TOP).odb: $(BUILD)/stitch/inputs.sha
 # DETAILED PLACEMENT
 place: $(BUILD)/place/$(TOP).def
 
-$(BUILD)/place/inputs.sha: flow/detail_place.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/stitch/$(TOP).odb FORCE
+$(BUILD)/place/inputs.sha: flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/stitch/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
@@ -111,7 +112,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
 # CLOCK TREE
 cts: $(BUILD)/cts/$(TOP).odb
 
-$(BUILD)/cts/inputs.sha: flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/place/$(TOP).def FORCE
+$(BUILD)/cts/inputs.sha: flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/place/$(TOP).def FORCE
 	$(update_stamp)
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
@@ -120,7 +121,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 # GLOBAL ROUTE
 groute: $(BUILD)/groute/$(TOP).odb
 
-$(BUILD)/groute/inputs.sha: flow/global_route.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/cts/$(TOP).odb FORCE
+$(BUILD)/groute/inputs.sha: flow/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/cts/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
@@ -130,7 +131,7 @@ $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
 # It starts only from a global route without overflow and with setup nearly met.
 route: $(BUILD)/route/$(TOP).odb
 
-$(BUILD)/route/inputs.sha: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/groute/$(TOP).odb FORCE
+$(BUILD)/route/inputs.sha: flow/detail_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/groute/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
@@ -140,7 +141,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(TOP).odb
 
-$(FINAL)/inputs.sha: flow/final.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/route/$(TOP).odb FORCE
+$(FINAL)/inputs.sha: flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/route/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(FINAL)/$(TOP).odb: $(FINAL)/inputs.sha
@@ -167,7 +168,7 @@ VIEW_FILES := $(foreach corner,SS TT FF,$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/
   $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb flow/write_views.tcl constraints/func.sdc
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb flow/write_views.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) $(call place_and_route,flow/write_views.tcl) > $(VIEWS)/$(TOP)_$*.log 2>&1
 
@@ -175,7 +176,7 @@ $(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).odb flow/write_abstract.tcl
 	@mkdir -p $(VIEWS)
 	VIEW_DIR=$(VIEWS) $(call place_and_route,flow/write_abstract.tcl) > $(VIEWS)/$(TOP)_lef.log 2>&1
 
-$(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb flow/write_mode_sdc.tcl constraints/%.sdc
+$(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb flow/write_mode_sdc.tcl constraints/%.sdc constraints/reference.tcl
 	@mkdir -p $(VIEWS)
 	VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call place_and_route,flow/write_mode_sdc.tcl) > $(VIEWS)/$(TOP)_$*_sdc.log 2>&1
 
@@ -193,9 +194,10 @@ check-clock: $(FINAL)/$(TOP).odb
 	  IN_STAGE=cts OUT_STAGE=broken_clock $(call place_and_route,$(TARGET_CASE)/break_clock.tcl) > $(CHECK_DIR)/broken_clock_build.log 2>&1; \
 	  if CHECK_STAGE=broken_clock CHECK_PARASITICS=placement $(call place_and_route,scripts/check_clock.tcl) \
 	    > $(CHECK_DIR)/broken_clock.log 2>&1 || ! grep -q '^FAIL port register' $(CHECK_DIR)/broken_clock.log \
-	    || ! grep -q '^FAIL macro' $(CHECK_DIR)/broken_clock.log; then \
-	    echo "check_clock did not reject a late port register and an early macro tap"; exit 1; fi; \
-	  echo "check_clock rejects a late port register and an early macro tap, as it must"; exit $${status:-0}
+	    || ! grep -q '^FAIL macro' $(CHECK_DIR)/broken_clock.log \
+	    || ! grep -q '^FAIL register clock mean' $(CHECK_DIR)/broken_clock.log; then \
+	    echo "check_clock did not reject a late port register, an early macro tap and an early register port tree"; exit 1; fi; \
+	  echo "check_clock rejects a late port register, an early macro tap and an early register port tree, as it must"; exit $${status:-0}
 
 check-vt: $(FINAL)/$(TOP).odb
 	@mkdir -p $(CHECK_DIR)
@@ -294,6 +296,12 @@ check-flow-cases: $(BUILD)/stitch/$(TOP).odb $(BUILD)/netlist/verdict.txt
 	@grep -q "port 'rst_n_gone' not found" $(BUILD)/check/broken_constraints.log
 	@grep -q "unconstrained endpoint.* tau_data" $(BUILD)/check/broken_constraints.log
 	@echo "check_constraints rejects a missing port and the unconstrained tau bus, as it must"
+	@IN_STAGE=stitch OUT_STAGE=broken_reset $(call place_and_route,$(FLOORPLAN_CASE)/bypass_reset_sync.tcl) \
+	  > $(BUILD)/check/broken_reset_build.log 2>&1
+	@if MODE_SDC=constraints/func.sdc CHECK_STAGE=broken_reset $(call place_and_route,scripts/check_constraints.tcl) \
+	  > $(BUILD)/check/broken_reset.log 2>&1; then echo "check_constraints passed a reset that skips its synchroniser"; exit 1; fi
+	@grep -q "rst_n reaches the data pin of" $(BUILD)/check/broken_reset.log
+	@echo "check_constraints rejects a core reset that skips the flops behind its synchroniser, as it must"
 	@IN_STAGE=stitch OUT_STAGE=broken_layout $(call place_and_route,$(FLOORPLAN_CASE)/break_layout.tcl) \
 	  > $(BUILD)/check/broken_layout_build.log 2>&1
 	@if CHECK_STAGE=broken_layout $(call place_and_route,scripts/check_layout.tcl) \

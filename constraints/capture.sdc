@@ -25,34 +25,37 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # Port delays count from the mean clock arrival at the registers, not from the clock pin.
 source /opt/signoff/sdc.tcl
+source constraints/reference.tcl
 set core_reference [at_mean_arrival clk]
 set register_reference [at_mean_arrival reg_clk]
+set core_gap [reference_gap clk]
+set register_gap [reference_gap reg_clk]
 
 # TOWER AND TAU BUSES
 set core_inputs [get_ports {tower_data[*] tower_valid tower_first}]
-set_input_delay {*}$core_reference -max 4000 $core_inputs
-set_input_delay {*}$core_reference -min 0 $core_inputs
+set_input_delay {*}$core_reference -max [expr {4000 + max(0.0, $core_gap)}] $core_inputs
+set_input_delay {*}$core_reference -min [expr {min(0.0, $core_gap)}] $core_inputs
 set core_outputs [get_ports {tau_data[*] tau_valid tau_first tau_error}]
-set_output_delay {*}$core_reference -max 4000 $core_outputs
-set_output_delay {*}$core_reference -min 0 $core_outputs
+set_output_delay {*}$core_reference -max [expr {4000 + max(0.0, -$core_gap)}] $core_outputs
+set_output_delay {*}$core_reference -min [expr {-max(0.0, $core_gap)}] $core_outputs
 
 # REGISTER PORT
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$register_reference -max 4000 $register_inputs
-set_input_delay {*}$register_reference -min 0 $register_inputs
+set_input_delay {*}$register_reference -max [expr {4000 + max(0.0, $register_gap)}] $register_inputs
+set_input_delay {*}$register_reference -min [expr {min(0.0, $register_gap)}] $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$register_reference -max 4000 $register_outputs
-set_output_delay {*}$register_reference -min 0 $register_outputs
+set_output_delay {*}$register_reference -max [expr {4000 + max(0.0, -$register_gap)}] $register_outputs
+set_output_delay {*}$register_reference -min [expr {-max(0.0, $register_gap)}] $register_outputs
 
 # SCAN PINS
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_reference -max 4000 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_input_delay {*}$core_reference -max [expr {4000 + max(0.0, $core_gap)}] $scan_inputs
+set_input_delay {*}$core_reference -min [expr {min(0.0, $core_gap)}] $scan_inputs
 # With scan_en at 0 the scan flop loads D whatever SI holds, so the SI checks are left out.
 set_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH*}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -max 4000 $scan_outputs
-set_output_delay {*}$core_reference -min 0 $scan_outputs
+set_output_delay {*}$core_reference -max [expr {4000 + max(0.0, -$core_gap)}] $scan_outputs
+set_output_delay {*}$core_reference -min [expr {-max(0.0, $core_gap)}] $scan_outputs
 
 # RESETS
 # In test mode the resets bypass their synchronisers and reach the control flops. They stay

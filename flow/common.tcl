@@ -27,6 +27,25 @@ proc set_wire_parasitics {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Wires by placement or global routes, or the extracted SPEF of each corner.
+proc read_wires {parasitics} {
+  if {$parasitics in {placement global_routing}} {
+    estimate_parasitics -$parasitics
+  } else {
+    foreach corner {slow fast} { read_spef -corner $corner [string map [list CORNER $corner] $parasitics] }
+  }
+}
+
+# Once the tree is built, the constraints measure its mean arrival as they are read, so the wires
+# come first. A load that the constraints set is timed only once the wires are read again.
+proc read_built_constraints {parasitics} {
+  global sdc_file
+  set ::clock_tree_built 1
+  read_wires $parasitics
+  read_sdc $sdc_file
+  read_wires $parasitics
+}
+
 # Each stage starts from the checkpoint of the one before.
 proc open_checkpoint {stage {corners {}}} {
   global build_dir design_top

@@ -167,34 +167,42 @@ foreach tap $taps {
 estimate_parasitics -placement
 
 # ROOT DELAY
-# The top reads our ports against a clock 350 ps after the pin, so the core tree is lifted by a chain of
+# The top reads our ports against a clock 350 ps after the pin, so each tree is lifted by a chain of
 # buffers at its root until its mean arrival at SS comes near the target. One buffer adds about 20 ps,
-# so each buffer of the chain is then sized in turn to come nearer.
-set clock_port [$block findBTerm clk]
-set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
-set root_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set root_y [expr {[microns [[$block getCoreArea] yMin]] + 2.0}]
-set mean [mean_clock_arrival clk slow]
-set delays {}
-while {$mean < $clock_mean_target - $clock_delay_step / 2 && [llength $delays] < 12} {
-  lappend delays [insert_buffer -net [get_nets [[$clock_port getNet] getName]] -buffer_cell $clock_delay_buffer \
-    -buffer_name clock_delay_[llength $delays] -net_name clock_delayed_[llength $delays] -location [list $root_x $root_y]]
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival clk slow]
-}
-foreach delay $delays {
-  set best ""
-  foreach master $clock_delay_sizes {
-    $delay swapMaster [$db findMaster $master]
+# so each buffer of the chain is then sized in turn to come nearer. The register port tree is small
+# and needs the longer chain.
+proc lift_tree {port_name} {
+  global block db clock_mean_target clock_delay_step clock_delay_buffer clock_delay_sizes clock_delay_limit
+  set clock_port [$block findBTerm $port_name]
+  set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+  set root_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set root_y [expr {[microns [[$block getCoreArea] yMin]] + 2.0}]
+  set mean [mean_clock_arrival $port_name slow]
+  set delays {}
+  while {$mean < $clock_mean_target - $clock_delay_step / 2 && [llength $delays] < $clock_delay_limit} {
+    set index [llength $delays]
+    lappend delays [insert_buffer -net [get_nets [[$clock_port getNet] getName]] -buffer_cell $clock_delay_buffer \
+      -buffer_name ${port_name}_delay_$index -net_name ${port_name}_delayed_$index -location [list $root_x $root_y]]
     estimate_parasitics -placement
-    set miss [expr {abs([mean_clock_arrival clk slow] - $clock_mean_target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $master] }
+    set mean [mean_clock_arrival $port_name slow]
   }
-  $delay swapMaster [$db findMaster [lindex $best 1]]
+  foreach delay $delays {
+    set best ""
+    foreach master $clock_delay_sizes {
+      $delay swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set miss [expr {abs([mean_clock_arrival $port_name slow] - $clock_mean_target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $master] }
+    }
+    $delay swapMaster [$db findMaster [lindex $best 1]]
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $port_name slow]
+  puts [format "clock tree: %s, %d delay buffers at the root, mean arrival %.1f ps at SS" $port_name [llength $delays] $mean]
 }
-estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
-puts [format "clock tree: %d delay buffers at the root, mean arrival %.1f ps at SS" [llength $delays] $mean]
+
+lift_tree clk
+lift_tree reg_clk
 
 set report [open $build_dir/cts/macro_taps.rpt w]
 foreach tap $taps {

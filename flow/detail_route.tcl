@@ -1,9 +1,8 @@
 source flow/common.tcl
 open_checkpoint groute {slow fast}
 set_wire_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_wire_rc -clock -layer M5
+read_built_constraints placement
 set reports $build_dir/route
 file mkdir $reports
 

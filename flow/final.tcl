@@ -1,8 +1,6 @@
 source flow/common.tcl
 open_checkpoint route {slow fast}
 set_wire_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set final $build_dir/final
 file mkdir $final
 
@@ -22,5 +20,5 @@ write_verilog -include_pwr_gnd $final/${design_top}_physical.v
 # gets its file under its own name.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {slow typical fast} { write_spef $final/${design_top}_$corner.spef }
-foreach corner {slow fast} { read_spef -corner $corner $final/${design_top}_$corner.spef }
+read_built_constraints $final/${design_top}_CORNER.spef
 report_stage_timing $final

@@ -44,8 +44,8 @@ set register_flops [expr {[dict exists $domains reg_clk] ? [dict get $domains re
 set core_flops [dict get $domains clk]
 
 # SYNCHRONISER FIRST STAGES
-# A flop whose D comes from a flop of the other domain, through buffers and inverters at most.
-# No chain may end on one.
+# A flop whose D comes from a flop of the other domain, or from a reset synchroniser flop that
+# clears asynchronously, through buffers and inverters at most. No chain may end on one.
 proc data_source {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -67,7 +67,8 @@ foreach inst [concat $register_flops $core_flops] {
   set master [$source getMaster]
   if {![$master isSequential] || [$master isBlock]} continue
   set own [clock_port [[$inst findITerm CLK] getNet]]
-  if {[clock_port [[$source findITerm CLK] getNet]] ne $own} { dict set first_stages [$inst getName] 1 }
+  set cleared [expr {[$source findITerm RESETN] ne "NULL" || [$source findITerm SETN] ne "NULL"}]
+  if {$cleared || [clock_port [[$source findITerm CLK] getNet]] ne $own} { dict set first_stages [$inst getName] 1 }
 }
 
 # CHAIN ORDER

@@ -64,6 +64,7 @@ set clock_cluster_diameter 40           ;# um
 set clock_mean_target 340               ;# ps at SS on estimates, for about 327 on extracted wires
 set clock_delay_buffer BUFx12_ASAP7_75t_L
 set clock_delay_step 20                 ;# ps that one root buffer adds at SS, roughly
+set clock_delay_limit 16                ;# root buffers at most, for the register port tree's 250 ps
 set clock_delay_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_pin clk
 set macro_clock_lead 22                 ;# ps ahead of the registers that drive a macro

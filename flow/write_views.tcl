@@ -21,6 +21,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+# The constraints widen the port budgets at SS alone, and take the corner's role from the variable
+# that sign-off sets. They measure the tree as they are read, so the wires are read before and after.
+set role [dict get {SS slow TT typical FF fast} $corner]
+set ::env(SIGNOFF_ROLE) $role
+read_spef $build_dir/final/${design_top}_$role.spef
 read_sdc $constraints
-read_spef $build_dir/final/${design_top}_[dict get {SS slow TT typical FF fast} $corner].spef
+read_spef $build_dir/final/${design_top}_$role.spef
 write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib

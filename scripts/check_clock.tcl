@@ -17,15 +17,8 @@ proc fail {text} {
 set stage $::env(CHECK_STAGE)
 open_checkpoint $stage {slow fast}
 set_wire_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_wire_rc -clock -layer M5
-set parasitics $::env(CHECK_PARASITICS)
-if {$parasitics in {placement global_routing}} {
-  estimate_parasitics -$parasitics
-} else {
-  foreach corner {slow fast} { read_spef -corner $corner [string map [list CORNER $corner] $parasitics] }
-}
+read_built_constraints $::env(CHECK_PARASITICS)
 set block [ord::get_db_block]
 
 # Arrival of the rising edge of a clock at a pin, midway between early and late.
@@ -142,6 +135,9 @@ if {![llength $leads]} { fail "no macro clock pins found" }
 # REGISTER PORT TREE
 set register_times [lmap {pin entry} [dict get $times reg_clk slow] { lindex $entry 0 }]
 lassign [stats $register_times] register_earliest register_latest register_mean
+lassign $mean_band low high
+if {$register_mean < $low || $register_mean > $high} { fail [format "register clock mean arrival %.1f ps at SS" $register_mean] }
+if {$register_latest > $insertion_limit} { fail [format "register clock insertion delay %.1f ps at SS" $register_latest] }
 
 # REPORT
 set gate_times [lmap {pin entry} $core { if {[lindex $entry 1] ne "gate"} continue; lindex $entry 0 }]

@@ -45,6 +45,27 @@ foreach line [split $setup_messages \n] {
 }
 if {$excused} { puts "constraints $mode_sdc: $excused endpoints timed by set_max_delay alone" }
 
+# RESETS
+# In function mode a reset pin may reach a data pin only at the first stage of a synchroniser, so that
+# the control flops take both edges of the reset on a clock edge.
+if {[string match *func.sdc $mode_sdc]} {
+  # Paths through a clear pin to the flop's output are off by default.
+  set sta_preset_clear_arcs_enabled 1
+  foreach port {rst_n reg_rst_n} {
+    tee -variable report -quiet [list report_checks -from [get_ports $port] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1 -format end]
+    set first_stages 0
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)/D\s} $line -> flop]} continue
+      if {[string match *.meta_q* $flop]} { incr first_stages; continue }
+      # The synchroniser's own flops clear with the pin.
+      if {[llength [get_pins -quiet [list $flop/RESETN]]]} continue
+      lappend faults "$port reaches the data pin of $flop past its synchroniser"
+    }
+    if {$first_stages != 1} { lappend faults "$port reaches $first_stages synchroniser first stages, not 1" }
+  }
+}
+
 foreach fault $faults { puts "FAULT $mode_sdc: $fault" }
 puts "constraints $mode_sdc on $stage: [expr {[llength $faults] ? "FAIL, [llength $faults] lines" : "pass"}]"
 exit [expr {[llength $faults] > 0}]

@@ -327,13 +327,20 @@ proc clock_port {net} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
-# Whether a net comes from a port through buffers alone.
+# Whether a net carries a port's value through buffers and pairs of inverters alone.
 proc from_port {net port_name} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    if {$port_name in [lmap bterm [$net getBTerms] { $bterm getName }]} { return 1 }
+    if {$port_name in [lmap bterm [$net getBTerms] { $bterm getName }]} { return [expr {!$inverted}] }
     set driver ""
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
     set net [[$driver findITerm A] getNet]
   }
   return 0
