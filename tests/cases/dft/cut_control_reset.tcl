@@ -12,8 +12,9 @@ dict for {inst master} $masters {
 if {$flop eq ""} { error "no flop $flop_name in $netlist_file" }
 
 # RESET NETS
-# A net belongs to the reset when it depends only on the reset pins, test_mode, the synchroniser flops
-# and ties. Each gets the value that it has in function mode once the resets are released.
+# A net belongs to the reset when it depends only on the reset pins, test_mode, the flops of the reset
+# synchronisers (those that clear asynchronously and the two behind each) and ties. Each gets the
+# value that it has in function mode once the resets are released, when every such flop holds 1.
 proc gate_value {master values} {
   if {![regexp {^([A-Z]+?)(\d*)x} $master -> kind size]} { error "no function for $master" }
   set inputs [dict values $values]
@@ -43,6 +44,7 @@ proc gate_value {master values} {
 set reset_value [dict create rst_n 1 reg_rst_n 1 test_mode 0]
 dict for {inst master} $masters {
   if {[string match DFFASRHQN* $master]} { dict set reset_value [net_of $inst QN] 0 }
+  if {[string match {\\u_reset_*} $inst] && [regexp {^(DFFHQN|SDFH)} $master]} { dict set reset_value [net_of $inst QN] 0 }
   if {[string match TIEHI* $master]} { dict set reset_value [net_of $inst H] 1 }
   if {[string match TIELO* $master]} { dict set reset_value [net_of $inst L] 0 }
 }
