@@ -210,7 +210,7 @@ module tau_sorter #(
   assign blank = close ? close_error | list_empty : tau_error_q | list_empty;
 
   always_comb begin
-    if (blank) begin
+    if (blank | ~rst_n) begin
       data_next = '0;
     end else if (close) begin
       data_next = {kept[3], kept[2], kept[1], kept[0]};
