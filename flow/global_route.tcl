@@ -8,6 +8,9 @@ file mkdir $reports
 
 # FIRST ROUTE
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# M5 carries a seventh of the demand, the least of the open vertical layers, but in the window engine
+# one of its gcell edges came out one track over the kept-back share. Less is kept back there.
+set_global_routing_layer_adjustment M5 0.15
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 # REPAIR ON ROUTED WIRES
