@@ -396,12 +396,85 @@ check-dft-cases: scan-sim xcheck
 	@grep -h '^ tau_valid' $(DFT)/cases/reset_cut.log
 	@echo "the unknown-state check rejects a control flop without reset, as it must"
 
+# LATE CHANGE
+# The tau bus moves to the north edge by a script on the routed database, with the change's own
+# functional constraints. It gets its own GDS, views and sign-off configuration. Its netlist is proved
+# equal to the unchanged RTL.
+ECO := build/eco
+ECO_VIEWS := $(ECO)/views
+ECO_SDC := eco/func.sdc constraints/reference.tcl
+ECO_VIEW_FILES := $(foreach corner,SS TT FF,$(ECO_VIEWS)/$(TOP)_$(corner).lib) $(ECO_VIEWS)/$(TOP).lef \
+  $(foreach mode,$(MODES),$(ECO_VIEWS)/$(TOP)_$(mode).sdc)
+ECO_EQUIV_DIR := $(shell realpath -m $(ECO)/equiv)
+.PHONY: eco eco-gds eco-views eco-equiv check-eco
+eco: $(ECO)/$(TOP).odb
+
+$(ECO)/inputs.sha: flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC) $(FINAL)/$(TOP).odb FORCE
+	$(update_stamp)
+
+$(ECO)/$(TOP).odb: $(ECO)/inputs.sha
+	@echo "== eco"
+	@$(call place_and_route,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	@cat $(ECO)/eco.txt
+
+eco-gds: $(ECO)/$(TOP).gds
+
+$(ECO)/$(TOP).gds: $(ECO)/$(TOP).odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO)/$(TOP).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --empty 'fakeram.*' --out $@ \
+	  > $(ECO)/gds.log 2>&1 || { cat $(ECO)/gds.log; exit 1; }
+	@tail -1 $(ECO)/gds.log
+
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO)/$(TOP).odb flow/write_views.tcl $(ECO_SDC)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_SOURCE=$(ECO) VIEW_SDC=eco/func.sdc VIEW_CORNER=$* VIEW_DIR=$(ECO_VIEWS) \
+	  $(call place_and_route,flow/write_views.tcl) > $(ECO_VIEWS)/$(TOP)_$*.log 2>&1
+
+$(ECO_VIEWS)/$(TOP).lef: $(ECO)/$(TOP).odb flow/write_abstract.tcl
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_SOURCE=$(ECO) VIEW_DIR=$(ECO_VIEWS) $(call place_and_route,flow/write_abstract.tcl) > $(ECO_VIEWS)/$(TOP)_lef.log 2>&1
+
+$(ECO_VIEWS)/$(TOP)_func.sdc: $(ECO)/$(TOP).odb flow/write_mode_sdc.tcl $(ECO_SDC)
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_SOURCE=$(ECO) VIEW_SDC=eco/func.sdc VIEW_MODE=func VIEW_DIR=$(ECO_VIEWS) \
+	  $(call place_and_route,flow/write_mode_sdc.tcl) > $(ECO_VIEWS)/$(TOP)_func_sdc.log 2>&1
+
+$(ECO_VIEWS)/$(TOP)_%.sdc: $(ECO)/$(TOP).odb flow/write_mode_sdc.tcl constraints/%.sdc constraints/reference.tcl
+	@mkdir -p $(ECO_VIEWS)
+	VIEW_SOURCE=$(ECO) VIEW_MODE=$* VIEW_DIR=$(ECO_VIEWS) \
+	  $(call place_and_route,flow/write_mode_sdc.tcl) > $(ECO_VIEWS)/$(TOP)_$*_sdc.log 2>&1
+
+eco-equiv: $(ECO)/netlist/verdict.txt
+
+$(ECO)/netlist/verdict.txt: $(ECO)/$(TOP).odb $(RTL_LIST) $(RTL_FILES)
+	@mkdir -p $(ECO)/netlist
+	NETLIST_STAGE=../eco NETLIST_DIR=$(ECO)/netlist \
+	  $(call place_and_route,flow/write_netlist.tcl) > $(ECO)/netlist/netlist.log 2>&1
+	$(call prove_equivalence,$(ECO_EQUIV_DIR),$(ECO)/netlist/$(TOP)_no_scan_out.v,$(BUILD)/synth/stages,$(LIBERTY_FILES))
+	grep -h Verdict $(ECO_EQUIV_DIR)/run.out > $@
+
+# The late change's layout is held to the floorplan and scan targets with the tau bus on the north
+# edge. The base layout, whose tau bus is on the east edge, must fail that check.
+check-eco: $(ECO)/$(TOP).odb $(FINAL)/$(TOP).odb
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(ECO)/$(TOP).def CHECK_REVISION=eco openroad -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_DIR)/floorplan_eco.log 2>&1 || status=$$?; grep -hE '^(FAIL|utilisation|check_floorplan)' $(CHECK_DIR)/floorplan_eco.log; \
+	  if CHECK_DEF=$(FINAL)/$(TOP).def CHECK_REVISION=eco openroad -exit scripts/check_floorplan.tcl \
+	    > $(CHECK_DIR)/floorplan_eco_base.log 2>&1 || ! grep -q '^FAIL pins: tau_data\[0\] on the east edge, not north' $(CHECK_DIR)/floorplan_eco_base.log; then \
+	    echo "check_floorplan passed the base layout as the late change"; exit 1; fi; \
+	  echo "check_floorplan rejects the base layout's tau bus as the late change's, as it must"; exit $${status:-0}
+
 # HAND-OFF AND SIGN-OFF
-# The whole build: routed database, GDS and the hand-off views.
+# The whole build: routed database, GDS and the hand-off views of both revisions.
 .PHONY: all signoff
-all: final gds views
+all: final gds views eco eco-gds eco-views
 
 # The sign-off command, then the project's own checks of what it does not judge.
 signoff: all
-	signoff run signoff/tau.toml --out build/signoff/tau
-	$(MAKE) check-targets scan-sim xcheck
+	@status=0; \
+	  signoff run signoff/tau.toml --out build/signoff/tau || status=1; \
+	  signoff run signoff/tau-eco.toml --out build/signoff/tau-eco || status=1; \
+	  $(MAKE) check-targets scan-sim xcheck check-eco eco-equiv || status=1; \
+	  exit $$status

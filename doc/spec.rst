@@ -13,9 +13,11 @@ The RTL was frozen at commit 7b10d38. The first whole sign-off run on its
 layout called for no RTL change. A second review of the plan then showed two
 faults that directed tests confirm: a LUT commit repeated after a core reset
 used a staging word that the reset had cleared, and the reset reached the
-control flops asynchronously. Both were fixed in the RTL, and the frozen RTL
-is now the one that carries those fixes. Later RTL changes need a reason from
-a report, a review or a failing test.
+control flops asynchronously. Both were fixed in the RTL. The gate-level runs
+of the bench then showed the output bank loading a stale word at the edge at
+which the core takes a reset, and the bank now loads zero in reset. The RTL
+is frozen at commit c1ffa50. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 We keep the block flat. It holds about 50,000 cells and ten macros, and a
 partition boundary would cut the window engine, whose wiring is the hard
@@ -641,5 +643,33 @@ Static IR drop is at most 3% per rail with 1.5 mW on each LUT macro and
 One tree from the clock pin reaches every flop and macro clock pin, with an
 insertion delay of at most 350 ps and skew of at most 80 ps at the slow
 corner. The ``reg_clk`` tree is lifted by a chain of buffers at its root to
-the same mean arrival as the core tree, for the port timing above. The macro clock pins are tapped up to 40 ps ahead of the flops that
-drive them, inside the skew limit, to give their inputs hold margin.
+the same mean arrival as the core tree, for the port timing above. The macro
+clock pins are tapped up to 40 ps ahead of the flops that drive them, inside
+the skew limit, to give their inputs hold margin.
+
+Late change
+-----------
+
+The top's next floorplan moves the tau bus to the east half of the north
+edge with an output delay of 491 ps (55% of the period) and raises the tower
+input delay to 428 ps (48%). The base revision keeps the current budgets,
+and the change is made as an ECO on its routed database. The ECO has its
+own functional constraints with the new budgets, and the other modes keep
+theirs.
+
+* The 131 tau pins move to M5 on the east half of the north edge, west to
+  east in bit order with ``tau_valid``, ``tau_first`` and ``tau_error``
+  between bits 63 and 64.
+* Each port's output buffer moves to the top row under its pin. The nets on
+  both sides of it are routed anew, and repair may add buffers and resize
+  cells on them.
+* The clock tree, the macros, every flop and every other pin stay where they
+  are, and no flop is added. All other cells are locked while the moved and
+  added cells are legalised, and the clock nets and their drivers are kept
+  from repair.
+* At most 3% of the standard cells may be added, resized or moved.
+* The tower bus needs no change, because each input goes straight into a
+  flop with more than 70 ps of setup slack to spare.
+
+The ECO's netlist is proved equivalent to the unchanged RTL, and its layout
+is signed off with the same limits as the base revision.

@@ -1,8 +1,11 @@
 source flow/common.tcl
 set views $::env(VIEW_DIR)
 file mkdir $views
+
+# The base revision's views come from the final database, and the late change's from its own.
+set database_dir [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "$build_dir/final"}]
 read_libraries
-read_db $build_dir/final/$design_top.odb
+read_db $database_dir/$design_top.odb
 
 # LEF ABSTRACT
 # The reserved M7 bands are obstructions in the database, to keep the block's own metal out. The

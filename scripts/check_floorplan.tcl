@@ -220,11 +220,21 @@ for {set slice 0} {$slice < [llength $ring]} {incr slice} {
     if {$y ne "" && ($y < $lly || $y > $ury)} { fail "pins: $name not over ring macro $slice" }
   }
 }
+# The late change moves the tau bus to the east half of the north edge.
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
 set tau_pins [concat [bits tau_data 0 63] {tau_valid tau_first tau_error} [bits tau_data 64 127]]
-check_group "tau bus" $tau_pins east
-foreach name $tau_pins {
-  lassign [pin_place $name] edge x y
-  if {$edge eq "east" && $y < $core_middle_y} { fail "pins: $name in the lower half of the east edge" }
+if {$revision eq "eco"} {
+  check_group "tau bus" $tau_pins north
+  foreach name $tau_pins {
+    lassign [pin_place $name] edge x y
+    if {$edge eq "north" && $x < $core_middle_x} { fail "pins: $name in the west half of the north edge" }
+  }
+} else {
+  check_group "tau bus" $tau_pins east
+  foreach name $tau_pins {
+    lassign [pin_place $name] edge x y
+    if {$edge eq "east" && $y < $core_middle_y} { fail "pins: $name in the lower half of the east edge" }
+  }
 }
 set south_pins [concat {reg_req reg_write} [bits reg_addr 0 15] [bits reg_wdata 0 31] reg_ack [bits reg_rdata 0 31] {clk rst_n reg_clk reg_rst_n}]
 check_group "south edge" $south_pins south
@@ -234,6 +244,7 @@ set north_pins [concat [bits scan_in 0 11] [bits scan_out 0 11] {scan_en test_mo
 check_group "test pins" $north_pins north
 foreach port [$block getBTerms] {
   set place [pin_place [$port getName]]
+  if {$revision eq "eco" && [$port getName] in $tau_pins} continue
   if {[lindex $place 0] eq "north" && [lindex $place 1] > $core_middle_x} {
     fail "pins: [$port getName] in the east half of the north edge"
   }

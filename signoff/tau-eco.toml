@@ -1,0 +1,85 @@
+include = "signoff/tau.limits.toml"
+name = "tau-eco"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/synth/tau_top.v"
+def = "build/eco/tau_top.def"
+gds = "build/eco/tau_top.gds"
+
+# LATE CHANGE
+# The tau bus moves to the north edge on the routed base layout. Its output buffers move with it, and
+# repair may add and resize cells on the moved nets, within 3% of the standard cells.
+[frozen]
+start = "build/flow/final/tau_top.def"
+keep = ["logic", "clock_tree", "placement", "pins", "outline"]
+except = ["output*", "tau_*"]
+reason = "the tau bus pins and the output buffer under each of them move to the north edge"
+
+[[goal]]
+figure = "eco_changed_share"
+value = "(cells_added + cells_resized + cells_moved) / placed_cells"
+max = 0.03
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "the lockup latch between the register-domain flops and the core flops of chain 0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port.req_level_q*"]
+reason = "request level of the register port into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.busy_q*", "u_config.done_q*"]
+reason = "busy and done levels of the core back to the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port.held_*", "u_config.read_data_q*"]
+reason = "address, data and direction held while the request is up, read data held while done is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through the reset synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset pins bypass the synchronisers and drive the flops directly"
