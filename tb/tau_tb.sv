@@ -2297,7 +2297,8 @@ module tau_tb;
 
     // A request after the release must wait until the core has finished the cut commit, and
     // must then read its own register. The core takes the commit in cycle 16 of an event, so
-    // the commit waits for the whole event and the port is back long before it is done.
+    // the commit waits for the whole event. The port is cut right after the take, so that it
+    // is back and the read is raised well before the commit is done.
     begin
       longint      request_edge;
       longint      start;
@@ -2309,7 +2310,7 @@ module tau_tb;
       fork
         complete_request("write 1131", read_data, acknowledged, done_edge);
         begin
-          repeat (4) @(posedge reg_clk);
+          @(posedge reg_clk);
           @(negedge reg_clk);
           reg_rst_n = 1'b0;
           @(posedge reg_clk);
@@ -2321,6 +2322,9 @@ module tau_tb;
       if (acknowledged)
         fail($sformatf("%s: the commit cut by reg_rst_n was acknowledged", test_name));
       note_write_done(ADDRESS_LUT + 16'h0131, 32'h5555_0001, record, request_edge, done_edge + SETTLE);
+      if (edge_count + longint'(8.0 * REG_PERIOD_NS / period_ns) >= start + LAST_LANE_CYCLE)
+        fail($sformatf("%s: the read after reg_rst_n is raised at edge %0d, too late to meet the waiting commit",
+                       test_name, edge_count));
       check_register(ADDRESS_ID);
     end
     wait_idle();
