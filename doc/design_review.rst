@@ -166,8 +166,10 @@ and DR-19 changed the RTL, and DR-21 the constraints and the clock tree.
      - Two plain flops follow each reset synchroniser, so both edges reach
        the control flops on a clock edge. The added cycles are in the
        specification.
-     - bench assertion that the synchronised resets change only at a clock
-       edge, ``reset_core`` (reset falling inside a cycle during a commit)
+     - constraints check in CI (a reset pin reaches data pins only at a
+       synchroniser's first stage, rejecting a planted bypass), ``reset_core``
+       (the new reset cycles at the ports, reset falling inside a cycle
+       during a commit)
    * - DR-20
      - Minor. A ``reg_req`` held high across ``reg_rst_n`` would wait forever
        for an acknowledge if the port took requests on the rising edge of
@@ -184,8 +186,8 @@ and DR-19 changed the RTL, and DR-21 the constraints and the clock tree.
      - At SS each budget is widened by the gap between our mean and 350 ps.
        The ``reg_clk`` tree is lifted to the core tree's mean by root
        buffers.
-     - sign-off ``slack`` (output hold of the register port at SS), own clock
-       check of both tree means
+     - sign-off ``slack`` and ``sdc`` (output hold of the register port at
+       SS), own clock check of both tree means
    * - DR-22
      - Minor. A stray ``tower_first`` in cycle 150 of event A, then event B
        in cycle 168. Measured from the stray, B would be rejected. It was

@@ -35,6 +35,12 @@ Each timing model is written in a session with only its own corner loaded,
 from constraints without the driving cells, so the fast model carries the
 fast clock-to-output and the clock port's driver is not counted twice.
 
+The late change (``make eco``) has the same set of views under
+``build/eco/``: ``tau_top.gds``, ``tau_top.v``, ``tau_top_physical.v`` and the
+SPEF files, and ``views/`` with the LEF, the three timing models and the SDC
+of each mode. Its functional SDC carries the new budgets (tower input 428 ps,
+tau output 491 ps).
+
 Outline and pins
 ----------------
 
@@ -44,7 +50,10 @@ interface notes: the tower bus on M6 on the west edge over the ring macros,
 the tau bus in the upper half of the east edge, the register port and clocks
 on the south edge with ``clk`` at its middle, and the test pins in the west
 half of the north edge. The east half of the north edge is free for the late
-change.
+change. In the late change's layout the tau bus stands there on M5, west to
+east in bit order with ``tau_valid``, ``tau_first`` and ``tau_error``
+between bits 63 and 64, and every other pin is where the base revision has
+it.
 
 M7 reservation
 --------------
@@ -53,7 +62,8 @@ The top routes its link buses over the block on one M7 track in three. In
 every 96 M7 tracks (6.144 um) the last 32 tracks are left to the top, so the
 bands start 4.064 um into each period and are 2.048 um wide. No block metal,
 supplies included, touches them, and the LEF leaves them open. The block's
-own routing used 31% of the M7 tracks (``make check-m7``).
+own routing used 32% of the M7 tracks (``make check-m7``, layout of commit
+510e3bf).
 
 Supplies
 --------
@@ -68,10 +78,15 @@ each ring macro.
 Clocks
 ------
 
-The I/O budgets count from a clock 350 ps after the ``clk`` pin, as the top
-assumes. Our constraints write every port delay against the mean arrival at
-our registers, which the tree holds at 320 to 350 ps at SS with the port
-registers within 30 ps of it. At FF the mean is far earlier, as is the top's.
+The I/O budgets count from a clock 350 ps after the clock pin, for ``clk``
+and ``reg_clk`` alike, as the top assumes at SS. Our constraints write every
+port delay against the mean arrival at our registers and, at SS, widen each
+budget by the gap between that mean and 350 ps. Both trees are held at a mean
+of 320 to 350 ps at SS, the ``reg_clk`` tree by a chain of root buffers, and
+the port registers lie within 30 ps of the core mean. At FF the constraints
+count from our own mean, which is far earlier, as is the top's. The SDC
+files in the hand-off views are written at SS, so they carry the widened
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -79,33 +94,34 @@ registers within 30 ps of it. At FF the mean is far earlier, as is the top's.
    * - figure
      - SS
      - FF
-   * - mean arrival at registers
-     - 325.7 ps
-     - 187.9 ps
-   * - insertion delay, latest sink
-     - 339.3 ps
+   * - ``clk`` mean arrival at registers
+     - 327.3 ps
+     - 189.9 ps
+   * - ``clk`` insertion delay, latest sink
+     - 337.0 ps
      -
-   * - skew over every sink
-     - 37.9 ps
+   * - ``clk`` skew over every sink
+     - 35.8 ps
      -
    * - port registers, farthest from the mean
-     - 10.8 ps
+     - 7.0 ps
      -
    * - ``reg_clk`` mean arrival
-     - 96.6 ps
+     - 336.9 ps
      -
 
-These figures come from ``make check-clock`` on the layout of commit 050f0c5.
-The macro clock pins are tapped 16 to 25 ps ahead of the flops that drive
-them, for hold at their inputs.
+These figures come from ``make check-clock`` on the layout of commit
+510e3bf. The macro clock pins are tapped 15 to 24 ps ahead of the flops
+that drive them, for hold at their inputs.
 
 Scan
 ----
 
 There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,264 or
-1,265 cells. Chain 0 starts with the 92 flops of the register clock domain,
+1,265 cells. Chain 0 starts with the 94 flops of the register clock domain,
 then a lockup latch, then core flops. Chains 0 to 2 invert from input to
 output, because ASAP7's scan flop has only an inverted output. The four reset
-synchroniser flops are not on any chain. Each ``scan_out`` is gated by
+synchroniser flops with an asynchronous clear are not on any chain. The two
+flops behind each of them are scanned. Each ``scan_out`` is gated by
 ``scan_en``, so it is 0 in function mode. Shift runs at 10 ns with
 ``test_mode`` and ``scan_en`` at 1.

@@ -59,11 +59,54 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,620 um2, 52.0%
      - ``04-signoff-first-full-pass.rst``
+   * - rebuild after the second review
+     - e9a3c56
+     - sign-off FAIL (gatesim)
+     - +21.4
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 10,642 um2, 64,814 cells, 52.1%
+     - ``05-second-review.rst``
+   * - rebuild with the output bank fix
+     - c1ffa50
+     - global route, overflow 1
+     - +12.5 (global route)
+     - 0
+     - +11.1 (global route)
+     - 1
+     -
+     - 10,573 um2, 64,186 cells
+     - ``05-second-review.rst``
+   * - rebuild with less of M5 kept back
+     - 510e3bf
+     - SIGNOFF PASS
+     - +25.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,570 um2, 64,136 cells, 51.9%
+     - ``05-second-review.rst``
+   * - late change on the routed base
+     - 95f08a7
+     - SIGNOFF PASS
+     - +25.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,578 um2, 64,242 cells, 51.9%
+     - ``06-late-change.rst``
 
-Stage run times of the first full pass on 8 threads: synthesis 35 s,
-floorplan 3 s, power grid 1 s, scan swap 1 s, global placement 9 s, stitching
-7 s, detailed placement 14 s, clock tree and repair 132 s, global route 40 s,
-detailed route 20 s, final database 13 s.
+Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
+clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
+database 14 s, and under 20 s for each of the other stages. The late change's
+script took about two minutes on 8 threads, and a whole sign-off run 45 to 50
+minutes on 12 cores. Two sign-off runs side by side with the project's own
+checks ran out of memory (47 GB), and the late change's run was killed, so
+sign-off runs are started one at a time.
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run; the
 command writes it with ``--record``.
