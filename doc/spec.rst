@@ -623,8 +623,9 @@ the same core.
    * - die, with a 1.08 um margin
      - 202.752 x 145.8 um (29,561 um2)
 
-The routed design then fills 52.0% of the core, and the core's aspect ratio
-is 1.396. The ring column is 129.6 um tall and fits the core's height. A
+The routed design then fills 52.0% of the core (51.9% on the layout of
+commit 510e3bf, after the second review's fixes), and the core's aspect
+ratio is 1.396. The ring column is 129.6 um tall and fits the core's height. A
 column of two LUT macros is 84 um tall, which leaves the north-east free for
 the sorter and the output bank.
 

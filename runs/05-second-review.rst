@@ -157,8 +157,19 @@ the port so late that it came back only as the waiting commit finished.
 The run now cuts the port one edge after the request and fails if the
 following read is raised too late to meet the commit (commit a928826). The
 mutant then fails ``reset_port`` on the readback of the cut commit. The
-other two survivors are those of earlier runs that no port can show (a
-lane's chip-enable reset, ring writes outside events).
+function checks were run again on that bench (``signoff run signoff/tau.toml
+--only bench,coverage,mutants,gatesim``, ``build/signoff/fn6``)::
+
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+        note: survivor 93 (control): rtl/calib_lane.sv:79: ... rst_n stuck at 1 ... g_lane[2].u_lane.ce_q
+        note: survivor 108 (control): rtl/ring_buffer.sv:20: u_ring.in_event stuck at 1 ...
+  PASS  gatesim      24 of 24 items passed
+
+The control draw is now 18 of 20. The two survivors are those of earlier
+runs that no port can show (a lane's chip-enable reset, ring writes outside
+events).
 
 Not covered
 -----------
