@@ -108,5 +108,14 @@ minutes on 12 cores. Two sign-off runs side by side with the project's own
 checks ran out of memory (47 GB), and the late change's run was killed, so
 sign-off runs are started one at a time.
 
+``make signoff`` was then run as one command from a clean clone of commit
+6b444af with an empty HOME (95 minutes on 15 cores). It rebuilt the
+synthesis netlist, the routed DEF and the late change's DEF byte for byte as
+in the runs above, gave SIGNOFF PASS for ``tau`` (its record check within 2%
+of ``signoff.csv``, 17 of 17) and for ``tau-eco``, and the project's own checks
+passed (clock, SLVT, M7, floorplan, scan shift, four-state run, the late
+change's floorplan check and equivalence proof). The lock check was N/A in
+that clone, which has no lock folder beside it.
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run; the
 command writes it with ``--record``.
