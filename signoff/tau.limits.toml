@@ -62,3 +62,10 @@ max = 168
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+# OUTLINE
+# The frozen RTL's routed cells, taps and macros (14,971 um2) at 52% utilisation,
+# 1.4:1 with the long side east-west: core 200.556 x 143.64 um, die 202.752 x 145.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 29600
