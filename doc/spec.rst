@@ -19,9 +19,17 @@ which the core takes a reset, and the bank now loads zero in reset. The RTL
 is frozen at commit c1ffa50. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-We keep the block flat. It holds about 50,000 cells and ten macros, and a
-partition boundary would cut the window engine, whose wiring is the hard
-part.
+We keep the block flat, because a partition boundary would cut the window
+engine, whose wiring is the hard part.
+
+The plan estimated about 50,000 cells and ten macros. The planned size is now
+about 58,000 synthesized cells, about 64,000 placed standard cells (taps and
+fill left out) and nine macros, from the counts in the run record "Trial
+synthesis and the choice of lanes" (section "Cells by unit"). The window engine alone synthesizes to about 44,800 cells with 12,600
+flops, and because ASAP7 flops have only an inverted output, about a fifth of
+all cells are inverters on a flop output that keep each register's polarity.
+Three lanes, the fewest allowed, give three LUT macros and the ring buffer
+six.
 
 Parameters
 ----------
@@ -640,6 +648,48 @@ block metal, supplies included, may touch.
 
 Static IR drop is at most 3% per rail with 1.5 mW on each LUT macro and
 1.0 mW on each ring macro.
+
+The top feeds the block only where its M8 straps cross our M7 straps, so the
+largest M8 pitch is ours to state. Each M7 strap (0.544 um, 0.74 ohm/um)
+carries the current of its 12.288 um column to the nearest crossing, and the
+drop grows with the square of the distance. The ring macros draw 1.0 mW each
+from a column with one strap of each net over it, so they see the largest
+drop. We solved the grid of the layout of commit 510e3bf at the sign-off
+workload's power (66.8 mW), with the rows of crossings a pitch apart and the
+outer rows half a pitch inside the strap ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitch of each net
+     - worst drop, VDD
+     - worst drop, VSS
+   * - 25 um
+     - 1.15%
+     - 1.04%
+   * - 30 um
+     - 1.73% (1.86% with the rows counted from the north end)
+     - 1.45% (1.56%)
+   * - 35 um
+     - 2.18%
+     - 1.86%
+   * - 40 um
+     - 2.50%
+     - 2.15%
+   * - 50 um
+     - 3.05%
+     - 2.66%
+   * - every strap fed along its length
+     - 0.74%
+     - 0.73%
+
+The worst point is always a ring macro's supply pin. We require M8 straps of
+each net at most 30 um apart over the block, with the outermost of each net
+within 15 um of the north and south core edges. The block's own drop is then
+at most 1.86%, which leaves 1.14 points (38% of the limit) for the top's grid
+and bumps. An end gap of 20 um instead of 15 raised the drop to 1.94%, so
+the end rule matters as much as the pitch. Sign-off feeds both revisions
+only at the crossings of the worse alignment above.
 
 One tree from the clock pin reaches every flop and macro clock pin, with an
 insertion delay of at most 350 ps and skew of at most 80 ps at the slow

@@ -1,4 +1,4 @@
-include = ["signoff/tau-eco.limits.toml", "signoff/tau.limits.toml"]
+include = ["signoff/tau-eco.limits.toml", "signoff/tau.limits.toml", "signoff/ir_feed.toml"]
 name = "tau-eco"
 design = "design.json"
 patience = 2

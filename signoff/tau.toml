@@ -1,4 +1,4 @@
-include = "signoff/tau.limits.toml"
+include = ["signoff/tau.limits.toml", "signoff/ir_feed.toml"]
 design = "design.json"
 patience = 2
 
