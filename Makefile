@@ -180,80 +180,38 @@ $(VIEWS)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb flow/write_mode_sdc.tcl constraints/%
 	@mkdir -p $(VIEWS)
 	VIEW_MODE=$* VIEW_DIR=$(VIEWS) $(call place_and_route,flow/write_mode_sdc.tcl) > $(VIEWS)/$(TOP)_$*_sdc.log 2>&1
 
+# CHECK SCRIPTS
+# Every check runs from its own script in tests/run, which takes the build folders and the commands
+# of the router and the simulator from here. The simulator's command keeps $1 to $4 for the script
+# to fill in: file list, top, seed and plusargs.
+RUN_CHECK = TOP=$(TOP) BUILD=$(BUILD) FINAL=$(FINAL) CHECK_DIR=$(CHECK_DIR) DFT=$(DFT) ECO=$(ECO) \
+  SIM_MACROS='$(SIM_MACROS)' PLACE_AND_ROUTE='$(call place_and_route,)' \
+  SIMULATE_NETLIST='$(call simulate_netlist,"$$1","$$2","$$3",$$4)' bash
+
 # OWN TARGETS ON THE FINAL LAYOUT
 # Targets that the sign-off command does not measure: the clock tree, the SLVT share, M7 track use,
 # and the floorplan and scan targets. Each check is also run once on a broken copy, which it must reject.
-TARGET_CASE := tests/cases/targets
 CHECK_DIR := $(BUILD)/check
 check-targets: check-clock check-vt check-m7 check-final-floorplan
 
 check-clock: $(FINAL)/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	@CHECK_STAGE=final CHECK_PARASITICS=$(FINAL)/$(TOP)_CORNER.spef $(call place_and_route,scripts/check_clock.tcl) \
-	  > $(CHECK_DIR)/clock.log 2>&1 || status=$$?; grep -hE '^(FAIL|check_clock)' $(CHECK_DIR)/clock.log; \
-	  IN_STAGE=cts OUT_STAGE=broken_clock $(call place_and_route,$(TARGET_CASE)/break_clock.tcl) > $(CHECK_DIR)/broken_clock_build.log 2>&1; \
-	  if CHECK_STAGE=broken_clock CHECK_PARASITICS=placement $(call place_and_route,scripts/check_clock.tcl) \
-	    > $(CHECK_DIR)/broken_clock.log 2>&1 || ! grep -q '^FAIL port register' $(CHECK_DIR)/broken_clock.log \
-	    || ! grep -q '^FAIL macro' $(CHECK_DIR)/broken_clock.log \
-	    || ! grep -q '^FAIL register clock mean' $(CHECK_DIR)/broken_clock.log; then \
-	    echo "check_clock did not reject a late port register, an early macro tap and an early register port tree"; exit 1; fi; \
-	  echo "check_clock rejects a late port register, an early macro tap and an early register port tree, as it must"; exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_clock.sh
 
 check-vt: $(FINAL)/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	@tclsh scripts/check_vt.tcl $(FINAL)/$(TOP).def || status=$$?; \
-	  tclsh $(TARGET_CASE)/slvt_heavy.tcl $(FINAL)/$(TOP).def $(CHECK_DIR)/slvt_heavy.def; \
-	  if tclsh scripts/check_vt.tcl $(CHECK_DIR)/slvt_heavy.def > $(CHECK_DIR)/slvt_heavy.log 2>&1; then \
-	    echo "check_vt passed a design with a third of its cells SLVT"; exit 1; fi; \
-	  echo "check_vt rejects a third of the cells in SLVT, as it must"; exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_vt.sh
 
 check-m7: $(FINAL)/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(FINAL)/$(TOP).def openroad -exit scripts/check_m7.tcl > $(CHECK_DIR)/m7.log 2>&1 || status=$$?; \
-	  grep -hE '^(FAIL|check_m7)' $(CHECK_DIR)/m7.log | tail -5; \
-	  IN_DEF=$(FINAL)/$(TOP).def OUT_DEF=$(CHECK_DIR)/m7_band_wire.def openroad -exit $(TARGET_CASE)/m7_band_wire.tcl \
-	    > $(CHECK_DIR)/m7_band_wire_build.log 2>&1; \
-	  if CHECK_DEF=$(CHECK_DIR)/m7_band_wire.def openroad -exit scripts/check_m7.tcl > $(CHECK_DIR)/m7_band_wire.log 2>&1 \
-	    || ! grep -q '^FAIL M7: supply VSS on reserved track' $(CHECK_DIR)/m7_band_wire.log; then \
-	    echo "check_m7 did not reject a strap in a reserved band"; exit 1; fi; \
-	  echo "check_m7 rejects a strap in a reserved band, as it must"; exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_m7.sh
 
 check-final-floorplan: $(FINAL)/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(FINAL)/$(TOP).def openroad -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1 \
-	  || status=$$?; grep -hE '^(FAIL|utilisation|check_floorplan)' $(CHECK_DIR)/floorplan_final.log; \
-	  IN_DEF=$(FINAL)/$(TOP).def OUT_DEF=$(CHECK_DIR)/thin_routed.def \
-	    openroad -exit $(FLOORPLAN_CASE)/thin_routed.tcl > $(CHECK_DIR)/thin_routed.log 2>&1; \
-	  if CHECK_DEF=$(CHECK_DIR)/thin_routed.def openroad -exit scripts/check_floorplan.tcl \
-	    > $(CHECK_DIR)/floorplan_thin_routed.log 2>&1 \
-	    || ! grep -q '^FAIL utilisation .* at the routed stage' $(CHECK_DIR)/floorplan_thin_routed.log; then \
-	    echo "check_floorplan did not reject a routed design under its utilisation band"; exit 1; fi; \
-	  echo "check_floorplan rejects a routed design under its utilisation band, as it must"; exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_final_floorplan.sh
 
 # FLOORPLAN AND SCAN TARGETS
 # The placed design is held to the targets. A copy with tau_valid moved to the south edge must fail
 # on that pin, which shows that the check sees a moved pin.
 FLOORPLAN_CASE := tests/cases/floorplan
 check-floorplan: $(BUILD)/place/$(TOP).def
-	@mkdir -p $(BUILD)/check
-	@CHECK_DEF=$(BUILD)/place/$(TOP).def openroad -exit scripts/check_floorplan.tcl \
-	  > $(BUILD)/check/floorplan.log 2>&1 || status=$$?; \
-	  grep -E '^(FAIL|utilisation|check_floorplan)' $(BUILD)/check/floorplan.log; \
-	  IN_DEF=$(BUILD)/place/$(TOP).def OUT_DEF=$(BUILD)/check/moved_pin.def \
-	    openroad -exit $(FLOORPLAN_CASE)/move_pin.tcl > $(BUILD)/check/moved_pin.log 2>&1; \
-	  if CHECK_DEF=$(BUILD)/check/moved_pin.def openroad -exit scripts/check_floorplan.tcl \
-	    > $(BUILD)/check/floorplan_moved_pin.log 2>&1 \
-	    || ! grep -q '^FAIL pins: tau_valid' $(BUILD)/check/floorplan_moved_pin.log; then \
-	    echo "check_floorplan did not reject the moved tau_valid pin"; exit 1; fi; \
-	  echo "check_floorplan rejects the moved tau_valid pin, as it must"; \
-	  IN_DEF=$(BUILD)/place/$(TOP).def OUT_DEF=$(BUILD)/check/ungated.def \
-	    openroad -exit $(FLOORPLAN_CASE)/ungate_scan_out.tcl > $(BUILD)/check/ungated.log 2>&1; \
-	  if CHECK_DEF=$(BUILD)/check/ungated.def openroad -exit scripts/check_floorplan.tcl \
-	    > $(BUILD)/check/floorplan_ungated.log 2>&1 \
-	    || ! grep -q '^FAIL scan: 11 scan outputs gated by scan_en' $(BUILD)/check/floorplan_ungated.log; then \
-	    echo "check_floorplan did not reject an ungated scan output"; exit 1; fi; \
-	  echo "check_floorplan rejects an ungated scan output, as it must"; \
-	  exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_floorplan.sh
 
 # CI
 # The flow through global placement and scan stitching, held to its constraints in every mode, its
@@ -261,17 +219,10 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 ci-flow: check-constraints check-layout equiv
 
 check-constraints: $(BUILD)/stitch/$(TOP).odb
-	@mkdir -p $(BUILD)/check
-	@for sdc in $(MODE_SDC); do \
-	  MODE_SDC=$$sdc CHECK_STAGE=stitch $(call place_and_route,scripts/check_constraints.tcl) \
-	    > $(BUILD)/check/$$(basename $$sdc .sdc).log 2>&1 || status=1; \
-	  grep -hE '^(FAULT|constraints)' $(BUILD)/check/$$(basename $$sdc .sdc).log; \
-	done; exit $${status:-0}
+	@MODE_FILES='$(MODE_SDC)' $(RUN_CHECK) tests/run/check_constraints.sh
 
 check-layout: $(BUILD)/stitch/$(TOP).odb
-	@mkdir -p $(BUILD)/check
-	@CHECK_STAGE=stitch $(call place_and_route,scripts/check_layout.tcl) > $(BUILD)/check/layout.log 2>&1 \
-	  || status=$$?; grep -hE '^(FAULT|layout)' $(BUILD)/check/layout.log; exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_layout.sh
 
 EQUIV_DIR := $(shell realpath -m $(BUILD)/equiv)
 BROKEN_EQUIV_DIR := $(shell realpath -m $(BUILD)/check/broken_equiv)
@@ -289,30 +240,7 @@ $(BUILD)/netlist/verdict.txt: $(BUILD)/stitch/$(TOP).odb $(RTL_LIST) $(RTL_FILES
 # Broken copies of the functional constraints and of the stitched layout must fail the CI checks,
 # with the faults that were planted.
 check-flow-cases: $(BUILD)/stitch/$(TOP).odb $(BUILD)/netlist/verdict.txt
-	@mkdir -p $(BUILD)/check
-	@tclsh $(FLOORPLAN_CASE)/break_constraints.tcl constraints/func.sdc $(BUILD)/check/broken_func.sdc
-	@if MODE_SDC=$(BUILD)/check/broken_func.sdc CHECK_STAGE=stitch $(call place_and_route,scripts/check_constraints.tcl) \
-	  > $(BUILD)/check/broken_constraints.log 2>&1; then echo "check_constraints passed broken constraints"; exit 1; fi
-	@grep -q "port 'rst_n_gone' not found" $(BUILD)/check/broken_constraints.log
-	@grep -q "unconstrained endpoint.* tau_data" $(BUILD)/check/broken_constraints.log
-	@echo "check_constraints rejects a missing port and the unconstrained tau bus, as it must"
-	@IN_STAGE=stitch OUT_STAGE=broken_reset $(call place_and_route,$(FLOORPLAN_CASE)/bypass_reset_sync.tcl) \
-	  > $(BUILD)/check/broken_reset_build.log 2>&1
-	@if MODE_SDC=constraints/func.sdc CHECK_STAGE=broken_reset $(call place_and_route,scripts/check_constraints.tcl) \
-	  > $(BUILD)/check/broken_reset.log 2>&1; then echo "check_constraints passed a reset that skips its synchroniser"; exit 1; fi
-	@grep -q "rst_n reaches the data pin of" $(BUILD)/check/broken_reset.log
-	@echo "check_constraints rejects a core reset that skips the flops behind its synchroniser, as it must"
-	@IN_STAGE=stitch OUT_STAGE=broken_layout $(call place_and_route,$(FLOORPLAN_CASE)/break_layout.tcl) \
-	  > $(BUILD)/check/broken_layout_build.log 2>&1
-	@if CHECK_STAGE=broken_layout $(call place_and_route,scripts/check_layout.tcl) \
-	  > $(BUILD)/check/broken_layout.log 2>&1; then echo "check_layout passed a broken layout"; exit 1; fi
-	@grep -q "overlaps" $(BUILD)/check/broken_layout.log
-	@grep -q "supply pins are on no supply net" $(BUILD)/check/broken_layout.log
-	@echo "check_layout rejects an overlapping macro and an open supply pin, as it must"
-	@if $(MAKE) --no-print-directory broken-equiv > $(BUILD)/check/broken_equiv.log 2>&1; then \
-	  echo "the equivalence proof passed a broken netlist"; exit 1; fi
-	@grep -q "NOT-EQUIVALENT" $(BROKEN_EQUIV_DIR)/run.out
-	@echo "the equivalence proof rejects an inverted tau_data bit, as it must"
+	@MAKE='$(MAKE)' BROKEN_EQUIV_DIR=$(BROKEN_EQUIV_DIR) $(RUN_CHECK) tests/run/check_flow_cases.sh
 
 broken-equiv:
 	@tclsh $(FLOORPLAN_CASE)/break_netlist.tcl $(BUILD)/netlist/$(TOP)_no_scan_out.v $(BUILD)/check/broken_netlist.v
@@ -332,9 +260,7 @@ clean-flow:
 # Each run takes a copy of its netlist, because the flow may write a new one meanwhile. The kit models
 # only its RVT cells, so the LVT and SLVT cells get renamed copies in the build folder.
 DFT := build/dft
-DFT_CASE := tests/cases/dft
 SIM_MACROS := sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
-sim_list = { cat $(DFT)/cells/cells.f; printf '%s\n' $(SIM_MACROS) $(1) $(2); } > $(3)
 
 .PHONY: scan-sim xcheck check-dft-cases
 
@@ -343,58 +269,16 @@ $(DFT)/cells/cells.f: scripts/sim_cells.sh
 
 # Chain lengths and polarity are traced from the routed netlist, then every chain is shifted.
 scan-sim: $(FINAL)/$(TOP).v $(DFT)/cells/cells.f scripts/scan_chains.tcl scripts/netlist.tcl tb/scan_shift_tb.sv
-	@mkdir -p $(DFT)/scan
-	@cp $(FINAL)/$(TOP).v $(DFT)/scan/$(TOP).v
-	@tclsh scripts/scan_chains.tcl $(DFT)/scan/$(TOP).v $(DFT)/scan/chains.txt $(DFT)/scan/order.txt \
-	  > $(DFT)/scan/chains.log 2>&1 || { grep -h FAIL $(DFT)/scan/chains.log; echo "SCAN FAIL"; exit 1; }
-	@$(call sim_list,$(DFT)/scan/$(TOP).v,tb/scan_shift_tb.sv,$(DFT)/scan/files.f)
-	@$(call simulate_netlist,$(DFT)/scan/files.f,scan_shift_tb,1,+chains=$(DFT)/scan/chains.txt) \
-	  > $(DFT)/scan/sim.log 2>&1 || status=$$?; \
-	  sed -n '/^chain  flops/,/chains pass$$/p' $(DFT)/scan/sim.log; \
-	  if [ -n "$$status" ] || ! grep -q '^SCAN PASS' $(DFT)/scan/sim.log; then echo "SCAN FAIL"; exit 1; fi; \
-	  echo "SCAN PASS"
+	@$(RUN_CHECK) tests/run/scan_sim.sh
 
 # Both netlists start unknown, take both resets with the clocks running and idle after the release.
 xcheck: $(BUILD)/synth/$(TOP).v $(FINAL)/$(TOP).v $(DFT)/cells/cells.f tb/xcheck_tb.sv
-	@mkdir -p $(DFT)/xcheck
-	@cp $(BUILD)/synth/$(TOP).v $(DFT)/xcheck/synth.v
-	@cp $(FINAL)/$(TOP).v $(DFT)/xcheck/final.v
-	@for stage in synth final; do \
-	  $(call sim_list,$(DFT)/xcheck/$$stage.v,tb/xcheck_tb.sv,$(DFT)/xcheck/$$stage.f); \
-	  $(call simulate_netlist,$(DFT)/xcheck/$$stage.f,xcheck_tb,1,) > $(DFT)/xcheck/$$stage.log 2>&1 || status=1; \
-	  echo "== $$stage netlist"; sed -n '/^before reset/,/^register read/p' $(DFT)/xcheck/$$stage.log; \
-	  grep -q '^XCHECK PASS' $(DFT)/xcheck/$$stage.log || status=1; \
-	done; \
-	if [ -n "$$status" ]; then echo "XCHECK FAIL"; exit 1; fi; echo "XCHECK PASS"
+	@$(RUN_CHECK) tests/run/xcheck.sh
 
 # Broken copies must fail: two chains crossed, a flop on the falling clock edge, and a control flop
 # without its reset.
 check-dft-cases: scan-sim xcheck
-	@mkdir -p $(DFT)/cases
-	@tclsh $(DFT_CASE)/swap_chain_cells.tcl $(DFT)/scan/$(TOP).v $(DFT)/scan/order.txt $(DFT)/cases/swapped.v
-	@if tclsh scripts/scan_chains.tcl $(DFT)/cases/swapped.v $(DFT)/cases/swapped_chains.txt \
-	  > $(DFT)/cases/swapped_chains.log 2>&1 || ! grep -q '^FAIL chain 3 ends on scan_out\[7\]' $(DFT)/cases/swapped_chains.log; then \
-	  echo "the chain trace did not reject two crossed chains"; exit 1; fi
-	@$(call sim_list,$(DFT)/cases/swapped.v,tb/scan_shift_tb.sv,$(DFT)/cases/swapped.f)
-	@if $(call simulate_netlist,$(DFT)/cases/swapped.f,scan_shift_tb,1,+chains=$(DFT)/scan/chains.txt) \
-	  > $(DFT)/cases/swapped.log 2>&1 || ! grep -q '^SCAN FAIL' $(DFT)/cases/swapped.log; then \
-	  echo "the shift passed two crossed chains"; exit 1; fi
-	@echo "the chain trace and the shift reject two crossed chains, as they must"
-	@tclsh $(DFT_CASE)/falling_edge_flop.tcl $(DFT)/scan/$(TOP).v $(DFT)/scan/order.txt $(DFT)/cases/falling_edge.v
-	@tclsh scripts/scan_chains.tcl $(DFT)/cases/falling_edge.v $(DFT)/cases/falling_edge_chains.txt \
-	  > $(DFT)/cases/falling_edge_chains.log 2>&1
-	@$(call sim_list,$(DFT)/cases/falling_edge.v,tb/scan_shift_tb.sv,$(DFT)/cases/falling_edge.f)
-	@if $(call simulate_netlist,$(DFT)/cases/falling_edge.f,scan_shift_tb,1,+chains=$(DFT)/cases/falling_edge_chains.txt) \
-	  > $(DFT)/cases/falling_edge.log 2>&1 || ! grep -q '^SCAN FAIL' $(DFT)/cases/falling_edge.log; then \
-	  echo "the shift passed a flop on the falling edge"; exit 1; fi
-	@echo "the shift rejects a flop on the falling edge, as it must"
-	@tclsh $(DFT_CASE)/cut_control_reset.tcl $(DFT)/xcheck/synth.v $(DFT)/cases/reset_cut.v
-	@$(call sim_list,$(DFT)/cases/reset_cut.v,tb/xcheck_tb.sv,$(DFT)/cases/reset_cut.f)
-	@if $(call simulate_netlist,$(DFT)/cases/reset_cut.f,xcheck_tb,1,) > $(DFT)/cases/reset_cut.log 2>&1 \
-	  || ! grep -q '^XCHECK FAIL' $(DFT)/cases/reset_cut.log; then \
-	  echo "the unknown-state check passed a control flop without reset"; exit 1; fi
-	@grep -h '^ tau_valid' $(DFT)/cases/reset_cut.log
-	@echo "the unknown-state check rejects a control flop without reset, as it must"
+	@$(RUN_CHECK) tests/run/check_dft_cases.sh
 
 # LATE CHANGE
 # The tau bus moves to the north edge by a script on the routed database, with the change's own
@@ -458,13 +342,7 @@ $(ECO)/netlist/verdict.txt: $(ECO)/$(TOP).odb $(RTL_LIST) $(RTL_FILES)
 # The late change's layout is held to the floorplan and scan targets with the tau bus on the north
 # edge. The base layout, whose tau bus is on the east edge, must fail that check.
 check-eco: $(ECO)/$(TOP).odb $(FINAL)/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(ECO)/$(TOP).def CHECK_REVISION=eco openroad -exit scripts/check_floorplan.tcl \
-	  > $(CHECK_DIR)/floorplan_eco.log 2>&1 || status=$$?; grep -hE '^(FAIL|utilisation|check_floorplan)' $(CHECK_DIR)/floorplan_eco.log; \
-	  if CHECK_DEF=$(FINAL)/$(TOP).def CHECK_REVISION=eco openroad -exit scripts/check_floorplan.tcl \
-	    > $(CHECK_DIR)/floorplan_eco_base.log 2>&1 || ! grep -q '^FAIL pins: tau_data\[0\] on the east edge, not north' $(CHECK_DIR)/floorplan_eco_base.log; then \
-	    echo "check_floorplan passed the base layout as the late change"; exit 1; fi; \
-	  echo "check_floorplan rejects the base layout's tau bus as the late change's, as it must"; exit $${status:-0}
+	@$(RUN_CHECK) tests/run/check_eco.sh
 
 # HAND-OFF AND SIGN-OFF
 # The whole build: routed database, GDS and the hand-off views of both revisions.
