@@ -63,8 +63,8 @@
    "+test=framing",
    "+test=config",
    "+test=lut",
-   "+test=reset_core",
-   "+test=reset_port",
+   "+test=reset_core,reset_pulse,reset_write",
+   "+test=reset_port,reset_port_pulse",
    "+test=random +seed=1",
    "+test=sweep"
   ],

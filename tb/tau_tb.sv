@@ -64,6 +64,7 @@ module tau_tb;
 
   // SETTINGS
   string       test_name = "workload";
+  string       run_name = "workload";
   int unsigned seed = 1;
   real         period_ns = 0.893;
   real         watchdog_us = 200.0;
@@ -235,10 +236,13 @@ module tau_tb;
   longint         last_word_edges [$];
   longint         first_word_edges [$];
 
-  // A pulse that no clock edge samples still reaches the core, so the fall is caught here
-  always @(negedge rst_n)
+  // A pulse that no clock edge samples still reaches the core, so the fall is caught here. The
+  // edges that see rst_n high then count again from the first one after the fall.
+  always @(negedge rst_n) begin
+    rst_high_edges = 0;
     if (core_take_countdown == 0)
       core_take_countdown = CORE_RESET_EDGE;
+  end
 
   // Edges before the take run as normal, so the take edge still checks the outputs left by
   // the edge before it. Its own inputs are lost to the reset.
@@ -493,15 +497,31 @@ module tau_tb;
   logic        previous_req = 1'b0;
   logic [31:0] previous_rdata = '0;
 
-  always @(negedge reg_rst_n)
+  longint      reg_edge_count = 0;
+  realtime     last_reg_edge_time = 0.0;
+  int unsigned ack_rises = 0;
+  longint      ack_rise_edge = 0;         // last clk edge at or before the latest rise of reg_ack
+  realtime     ack_rise_time = 0.0;
+
+  always @(negedge reg_rst_n) begin
+    port_high_edges = 0;
     if (port_take_countdown == 0)
       port_take_countdown = PORT_RESET_EDGE;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_edge = edge_count;
+    ack_rise_time = $realtime;
+  end
 
   // The port runs as normal up to the edge at which it takes the reset, and its outputs are
   // cleared from the next edge until the release.
   always @(posedge reg_clk) begin
     bit take;
     take = 0;
+    reg_edge_count++;
+    last_reg_edge_time = $realtime;
     if (reg_rst_n !== 1'b1)
       port_high_edges = 0;
     else
@@ -899,6 +919,62 @@ module tau_tb;
   task automatic wait_event_cycle(int unsigned number, int cycle);
     while (!(events_accepted > number || (events_accepted == number && edge_count - event_start >= cycle)))
       @(posedge clk);
+  endtask
+
+  // Return just after the bench has counted the given rising edge
+  task automatic wait_clk_edge(longint number);
+    if (edge_count >= number)
+      fail($sformatf("%s: clk edge %0d has already passed (now %0d)", test_name, number, edge_count));
+    while (edge_count < number) begin
+      @(posedge clk);
+      #0.001;
+    end
+  endtask
+
+  task automatic wait_reg_edge(longint number);
+    if (reg_edge_count >= number)
+      fail($sformatf("%s: reg_clk edge %0d has already passed (now %0d)", test_name, number, reg_edge_count));
+    while (reg_edge_count < number) begin
+      @(posedge reg_clk);
+      #0.001;
+    end
+  endtask
+
+  // rst_n falls delay_ns after the given edge and rises rise_ns after the edge low_edges later.
+  // With low_edges 0 the pulse lies wholly between two rising edges, so no edge samples it low.
+  task automatic pulse_core_reset(longint after_edge, real delay_ns, int low_edges, real rise_ns);
+    if (delay_ns < 0.01 || rise_ns > period_ns - 0.01 || (low_edges == 0 && rise_ns <= delay_ns))
+      fail($sformatf("%s: an rst_n pulse from %0.3f ns to %0.3f ns after %0d edges does not fit", test_name,
+                     delay_ns, rise_ns, low_edges));
+    wait_clk_edge(after_edge);
+    #(last_edge_time + delay_ns - $realtime);
+    rst_n = 1'b0;
+    if (low_edges > 0)
+      wait_clk_edge(after_edge + low_edges);
+    #(last_edge_time + rise_ns - $realtime);
+    rst_n = 1'b1;
+    if (edge_count != after_edge + low_edges)
+      fail($sformatf("%s: the rst_n pulse after clk edge %0d spans %0d edges, not %0d", test_name, after_edge,
+                     edge_count - after_edge, low_edges));
+  endtask
+
+  // Pulses that lie wholly between two rising edges of reg_clk
+  task automatic pulse_port_reset(longint after_edge, real delay_ns, real width_ns);
+    if (delay_ns < 0.01 || delay_ns + width_ns > REG_PERIOD_NS - 0.01)
+      fail($sformatf("%s: a reg_rst_n pulse from %0.3f to %0.3f ns does not fit in a reg_clk period", test_name,
+                     delay_ns, delay_ns + width_ns));
+    if (reg_edge_count < after_edge)
+      wait_reg_edge(after_edge);
+    if (last_reg_edge_time + delay_ns <= $realtime) begin
+      fail($sformatf("%s: the reg_rst_n pulse after reg_clk edge %0d would start in the past", test_name, after_edge));
+      return;
+    end
+    #(last_reg_edge_time + delay_ns - $realtime);
+    reg_rst_n = 1'b0;
+    #(width_ns);
+    reg_rst_n = 1'b1;
+    if (reg_edge_count != after_edge)
+      fail($sformatf("%s: the reg_rst_n pulse after reg_clk edge %0d spans an edge", test_name, after_edge));
   endtask
 
   function automatic bit model_candidate(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold,
@@ -2446,6 +2522,487 @@ module tau_tb;
     check_counters();
   endtask
 
+  // rst_n pulses in mid-traffic. Event A is in flight when rst_n falls, and event B starts at
+  // the first edge that may accept it.
+  task automatic push_pulse_traffic(tower_event first_event, tower_event next_event, tower_event cut_event, int cycle,
+                                    bit restart, int low_edges);
+    int last;
+
+    // A stray word, so that the framing error count is not zero before the pulse
+    push_cycle(1'b1, 1'b0, noise_word());
+    push_idle(3);
+
+    // Edges 1 and 2 after the fall run as usual, on A or on a new event C
+    last = (cycle + 1 < WORDS - 1) ? cycle + 1 : WORDS - 1;
+    push_words(first_event, 0, last, 1);
+    if (restart) begin
+      push_idle(cycle - last - 1);
+      push_words(cut_event, 0, 2, 1);
+    end else begin
+      push_idle(cycle + 1 - last);
+      push_cycle(1'b1, 1'b0, noise_word());
+    end
+
+    // From edge 4 the core ignores lone tower_first words, up to the fourth edge that sees
+    // rst_n high, and B comes at the fifth
+    for (int index = 0; index <= low_edges; index++)
+      push_words(cut_event, 0, 0, 1);
+    push_event(next_event, 156);
+  endtask
+
+  // Most pulses are shorter than a clk period and lie between two edges. Two longer ones pin
+  // the edge at which the core takes the reset against the same traffic.
+  task automatic test_reset_pulse();
+    tower_event  events [$];
+    bench_random random;
+    int          cycles [10] = '{30, 77, 143, 150, 160, 167, 168, 169, 168, 30};
+    real         delays [10] = '{0.05, 0.30, 0.60, 0.40, 0.10, 0.20, 0.50, 0.02, 0.30, 0.60};
+    int          lows [10] = '{0, 0, 0, 0, 0, 0, 0, 0, 6, 3};
+    real         rises [10] = '{0.15, 0.85, 0.80, 0.80, 0.80, 0.50, 0.80, 0.87, 0.30, 0.20};
+    random = new(seed + 5);
+
+    for (int number = 0; number < 11; number++)
+      events.push_back(near_edge_event(random));
+    foreach (events[index]) begin
+      plan_lut(events[index], 14, 25);
+      plan_lut(events[index], 10, 20);
+    end
+    load_lut(9);
+    write_register(ADDRESS_STAGING, 32'h5a5a_0c0c);
+
+    foreach (cycles[index]) begin
+      int unsigned base;
+      longint      start;
+      bit          restart;
+      int unsigned entry;
+      restart = (cycles[index] >= 156 && cycles[index] < 166);
+      write_register(ADDRESS_SEED, 14);
+      write_register(ADDRESS_MERGE, 25);
+
+      base = events_accepted;
+      push_pulse_traffic(events[index], events[index + 1], events[(index + 2) % events.size()], cycles[index],
+                         restart, lows[index]);
+      while (events_accepted == base)
+        @(posedge clk);
+      start = event_start;
+      pulse_core_reset(start + cycles[index] - 1, delays[index], lows[index], rises[index]);
+      wait_idle();
+
+      check_register(ADDRESS_SEED);
+      check_register(ADDRESS_MERGE);
+      check_register(ADDRESS_STAGING);
+      check_counters();
+      entry = 0;
+      while (!lut_register_known[entry])
+        entry++;
+      check_register(ADDRESS_READBACK + 16'(index % lanes * 16'h0200) + 16'(2 * entry + index % 2));
+      if (events_accepted != base + (restart ? 3 : 2))
+        fail($sformatf("%s: %0d events seen around the pulse in cycle %0d", test_name, events_accepted - base,
+                       cycles[index]));
+    end
+  endtask
+
+  // Short reg_rst_n pulses across register accesses
+  function automatic void expect_acknowledge(logic [15:0] address, bit write, logic [31:0] read_data,
+                                             longint request_edge, longint done_edge);
+    if (!write)
+      check_read(address, read_data, request_edge, done_edge);
+    else if (read_data !== 32'h0)
+      fail($sformatf("%s: write %04h returned reg_rdata %08h", test_name, address, read_data));
+  endfunction
+
+  // The pulse comes after the given rising reg_clk edge, counted from the raise, and edges are
+  // then numbered from the fall. The port runs as usual up to edge 2 and is idle from edge 3,
+  // which the bench sees at edge 4. A held master keeps reg_req high until an acknowledge after
+  // that, and a plain master lowers it on the first one. A request still high at edge
+  // FIRST_REQUEST_EDGE is taken there, so its acknowledge comes as long after that edge as an
+  // idle access after its sampling edge.
+  task automatic port_pulse_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                   input int pulse_edge, input real delay_ns, input real width_ns, input bit held,
+                                   input int idle_edges);
+    longint      request_edge;
+    longint      raise_edge;
+    longint      done_edge;
+    int          record;
+    logic [31:0] read_data;
+    bit          acknowledged;
+    bit          taken_again;
+    bit          fell;
+    int          since_fall;
+    int          last_check;
+    string       what;
+    string       access;
+    string       master;
+    access = "read";
+    master = "plain";
+    if (write)
+      access = "write";
+    if (held)
+      master = "held";
+    what = $sformatf("%s %04h with reg_rst_n after reg_clk edge %0d (%s master)", access, address, pulse_edge, master);
+    read_data = '0;
+    acknowledged = 0;
+    taken_again = 0;
+    fell = 0;
+    since_fall = 0;
+    done_edge = 0;
+    last_check = FIRST_REQUEST_EDGE + idle_edges + 2;
+
+    // The port waits for the core's busy of the previous access to cross back before it takes
+    // a request, so the access starts from an idle port.
+    repeat (2) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= write ? data : 32'h0;
+    reg_req <= 1'b1;
+    request_edge = edge_count;
+    raise_edge = reg_edge_count;
+    record = write ? note_write_request(address, data, request_edge) : -1;
+
+    fork
+      begin
+        pulse_port_reset(raise_edge + pulse_edge, delay_ns, width_ns);
+        fell = 1;
+      end
+      while (since_fall <= last_check + REGISTER_TIMEOUT) begin
+        @(posedge reg_clk);
+        if (fell)
+          since_fall++;
+
+        // Up to edge 3 the port runs as usual
+        if (since_fall <= PORT_RESET_EDGE) begin
+          if (reg_ack === 1'b1 && !held && !acknowledged) begin
+            read_data = reg_rdata;
+            acknowledged = 1;
+            done_edge = edge_count;
+            reg_req <= 1'b0;
+            $display("%s: %s: reg_ack seen at edge %0d after the fall, before the port's reset", test_name, what,
+                     since_fall);
+          end
+          continue;
+        end
+
+        // From edge 4 the port is idle until it acknowledges the request taken again
+        if (taken_again) begin
+          if (since_fall >= last_check)
+            break;
+        end else if (reg_ack === 1'b1 && acknowledged) begin
+          fail($sformatf("%s: %s: reg_ack at edge %0d after the fall, with reg_req low since the first one",
+                         test_name, what, since_fall));
+          break;
+        end else if (reg_ack === 1'b1) begin
+          read_data = reg_rdata;
+          acknowledged = 1;
+          taken_again = 1;
+          done_edge = edge_count;
+          reg_req <= 1'b0;
+          $display("%s: %s: reg_ack seen at edge %0d after the fall", test_name, what, since_fall);
+          if (since_fall < FIRST_REQUEST_EDGE + idle_edges - 2 || since_fall > FIRST_REQUEST_EDGE + idle_edges)
+            fail($sformatf("%s: %s: reg_ack seen at edge %0d after the fall, expected %0d to %0d", test_name, what,
+                           since_fall, FIRST_REQUEST_EDGE + idle_edges - 2, FIRST_REQUEST_EDGE + idle_edges));
+        end else if (reg_rdata !== 32'h0) begin
+          fail($sformatf("%s: %s: the idle port shows reg_rdata %08h at edge %0d after the fall", test_name, what,
+                         reg_rdata, since_fall));
+          break;
+        end else if (acknowledged && since_fall >= last_check) begin
+          break;
+        end
+      end
+    join
+    if (!acknowledged)
+      fail($sformatf("%s: %s: no reg_ack", test_name, what));
+    release_request(acknowledged);
+
+    if (acknowledged)
+      expect_acknowledge(address, write, read_data, request_edge, done_edge);
+    if (write) begin
+      writes_done++;
+      note_write_done(address, data, record, request_edge, acknowledged ? done_edge : edge_count + SETTLE);
+    end
+  endtask
+
+  // Edges from a read's sampling edge to its acknowledge, with the port idle
+  task automatic idle_read_edges(output int edges);
+    logic [31:0] read_data;
+    repeat (2) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_addr <= ADDRESS_ID;
+    reg_write <= 1'b0;
+    reg_wdata <= 32'h0;
+    reg_req <= 1'b1;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges <= REGISTER_TIMEOUT);
+    read_data = reg_rdata;
+    release_request(1'b1);
+    check_read(ADDRESS_ID, read_data, edge_count, edge_count);
+    if (edges > REGISTER_TIMEOUT)
+      fail($sformatf("%s: ID read not acknowledged", test_name));
+  endtask
+
+  task automatic test_reset_port_pulse();
+    tower_event  events [$];
+    bench_random random;
+    bit          traffic_done;
+    int          idle_edges;
+    logic [15:0] addresses [7] = '{ADDRESS_ID, ADDRESS_SEED, ADDRESS_MERGE, ADDRESS_EVENTS, ADDRESS_STAGING,
+                                   ADDRESS_MERGE, ADDRESS_SEED};
+    bit          writes [7] = '{0, 0, 1, 0, 0, 0, 1};
+    real         delays [5] = '{5.5, 1.0, 3.0, 6.5, 0.2};
+    real         widths [5] = '{4.0, 0.4, 6.5, 2.0, 9.5};
+    random = new(seed + 6);
+
+    for (int number = 0; number < 6; number++)
+      events.push_back(near_edge_event(random));
+    foreach (events[index])
+      plan_lut(events[index], 12, 27);
+    load_lut(10);
+    write_register(ADDRESS_SEED, 12);
+    write_register(ADDRESS_MERGE, 27);
+    write_register(ADDRESS_STAGING, 32'h0000_1111);
+    idle_read_edges(idle_edges);
+
+    // Events run throughout. The pulse moves one reg_clk edge at a time from before the port
+    // samples the request to after its acknowledge, and the plain master comes where the
+    // acknowledge lands just before the port's reset.
+    traffic_done = 0;
+    fork
+      begin
+        int number;
+        number = 0;
+        while (!traffic_done) begin
+          if (drive_queue.size() < 200) begin
+            push_event(events[number % events.size()], 156 + number % 3);
+            number++;
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        for (int pulse_edge = 0; pulse_edge <= idle_edges + 3; pulse_edge++) begin
+          int kind;
+          kind = pulse_edge % 7;
+          port_pulse_access(writes[kind], addresses[kind], addresses[kind] == ADDRESS_SEED ? 32'd12 : 32'd27,
+                            pulse_edge, (pulse_edge == 0) ? 5.5 : delays[pulse_edge % 5],
+                            (pulse_edge == 0) ? 4.0 : widths[pulse_edge % 5], 1'b1, idle_edges);
+        end
+        for (int pulse_edge = idle_edges - 4; pulse_edge <= idle_edges; pulse_edge++)
+          port_pulse_access(1'b0, ADDRESS_ID, 32'h0, pulse_edge, delays[pulse_edge % 5], widths[pulse_edge % 5],
+                            1'b0, idle_edges);
+        check_register(ADDRESS_SEED);
+        check_register(ADDRESS_MERGE);
+        check_counters();
+        traffic_done = 1;
+      end
+    join
+    wait_idle();
+    check_counters();
+
+    // Commit waiting for the lanes, with reg_req held high across a short pulse. The core
+    // completes it without an acknowledge, and the port takes it again once the core is idle.
+    write_register(ADDRESS_LUT + 16'd310, 32'h0000_8888);
+    begin
+      longint      request_edge;
+      longint      start;
+      longint      done_edge;
+      longint      raise_edge;
+      int          record;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      raise_timed_commit(155, 32'h9999_0001, events[2], 16, request_edge, start, record);
+      raise_edge = reg_edge_count;
+      fork
+        wait_acknowledge("write 1137 held over a short reg_rst_n pulse", read_data, acknowledged, done_edge);
+        pulse_port_reset(raise_edge + 4, 2.5, 0.8);
+      join
+      release_request(acknowledged);
+      writes_done++;
+      if (!acknowledged)
+        fail($sformatf("%s: commit held over a short reg_rst_n pulse not acknowledged", test_name));
+      else if (read_data !== 32'h0)
+        fail($sformatf("%s: commit held over a short reg_rst_n pulse returned reg_rdata %08h", test_name, read_data));
+      else if (done_edge <= start + LAST_LANE_CYCLE)
+        fail($sformatf("%s: commit held over a short reg_rst_n pulse acknowledged at edge %0d, before the lanes of the event at %0d",
+                       test_name, done_edge, start));
+      note_write_done(ADDRESS_LUT + 16'd311, 32'h9999_0001, record, request_edge, done_edge);
+    end
+    wait_idle();
+    for (int lane = 0; lane < lanes; lane++) begin
+      check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'd310);
+      check_register(ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'd311);
+    end
+    check_register(ADDRESS_SEED);
+    check_register(ADDRESS_MERGE);
+    check_counters();
+  endtask
+
+  // Threshold writes across rst_n. An acknowledge that rises before the release belongs to the
+  // write that the core performed before the reset, which the reset undoes. A later one belongs
+  // to the write performed again after the release, which stands. The fall is placed after a clk
+  // edge counted either from the edge at which the core writes the register without a reset, or
+  // from the edge at or before the rise of reg_ack.
+  localparam int RESET_WRITE_HOLD = 48;     // clk edges with rst_n low, longer than a done crossing
+
+  int unsigned ack_edges_from_raise = 0;    // rising reg_clk edges from a write's raise to its reg_ack
+  int unsigned landed [int];                // acknowledges before the release, by the edge they land at
+  int unsigned writes_repeated = 0;
+
+  task automatic write_across_reset(input logic [15:0] address, input logic [31:0] value, input bit from_ack,
+                                    input int position);
+    logic [31:0] defaults;
+    logic [31:0] expected;
+    logic [31:0] read_data;
+    logic [31:0] readback;
+    longint      request_edge;
+    longint      write_edge;
+    longint      ack_edge;
+    longint      fall_after;
+    longint      fall_edge;
+    longint      done_edge;
+    longint      rise_edge;
+    longint      read_request;
+    longint      read_done;
+    realtime     raise_reg_edge;
+    int          record;
+    int unsigned rises;
+    bit          acknowledged;
+    bit          read_acknowledged;
+    bit          before_release;
+    int          landing;
+    string       outcome;
+    defaults = (address == ADDRESS_SEED) ? 32'd10 : 32'd20;
+    read_data = '0;
+    readback = '0;
+    done_edge = 0;
+    fall_edge = 0;
+    acknowledged = 0;
+    read_acknowledged = 0;
+
+    repeat (2) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_addr <= address;
+    reg_write <= 1'b1;
+    reg_wdata <= value;
+    reg_req <= 1'b1;
+    request_edge = edge_count;
+    raise_reg_edge = last_reg_edge_time;
+    record = note_write_request(address, value, request_edge);
+    rises = ack_rises;
+
+    // The idle port raises its request level at the second rising reg_clk edge after the raise,
+    // and the core writes the register at the fourth clk edge after that. This only places the
+    // fall, and no check rests on it.
+    write_edge = clk_edge_after(1.5 * REG_PERIOD_NS) + 4;
+    ack_edge = clk_edge_after(raise_reg_edge + ack_edges_from_raise * REG_PERIOD_NS - $realtime);
+    fall_after = from_ack ? ack_edge - position + 1 : write_edge - position;
+
+    fork
+      wait_acknowledge($sformatf("write %04h across rst_n", address), read_data, acknowledged, done_edge);
+      begin
+        wait_clk_edge(fall_after);
+        #0.3;
+        rst_n = 1'b0;
+        fall_edge = edge_count;
+        wait_clocks(RESET_WRITE_HOLD);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    release_request(acknowledged);
+    while (core_in_reset)
+      @(posedge clk);
+    writes_done++;
+    rise_edge = ack_rise_edge;
+
+    if (!acknowledged) begin
+      fail($sformatf("%s: write %04h of %0d across rst_n not acknowledged", test_name, address, value));
+      return;
+    end
+    if (ack_rises != rises + 1)
+      fail($sformatf("%s: write %04h of %0d across rst_n: reg_ack rose %0d times", test_name, address, value,
+                     ack_rises - rises));
+    if (read_data !== 32'h0)
+      fail($sformatf("%s: write %04h returned reg_rdata %08h", test_name, address, read_data));
+
+    // Edge n after the fall is the first clk edge at or after the rise of reg_ack
+    landing = int'(rise_edge - fall_edge) + 1;
+    before_release = (rise_edge < core_release_edge);
+    outcome = "after the release";
+    if (before_release) begin
+      outcome = "before the release";
+      if (landed.exists(landing))
+        landed[landing]++;
+      else
+        landed[landing] = 1;
+      thresholds.acknowledge(record, rise_edge);
+      expected = defaults;
+    end else begin
+      writes_repeated++;
+      if (rise_edge < core_release_edge + FIRST_TOWER_EDGE)
+        fail($sformatf("%s: write %04h acknowledged at clk edge %0d, before the core may take it after the release at %0d",
+                       test_name, address, rise_edge, core_release_edge));
+      note_write_done(address, value, record, request_edge, done_edge);
+      expected = value;
+    end
+    $display("%s: write %04h, rst_n falls after clk edge %0d (write edge %0d, reg_ack edge %0d), reg_ack lands at edge %0d, %s",
+             test_name, address, fall_edge - request_edge, write_edge - request_edge, ack_edge - request_edge, landing,
+             outcome);
+
+    fetch_register(address, readback, read_acknowledged, read_request, read_done);
+    reads_checked++;
+    if (read_acknowledged && readback !== expected)
+      fail($sformatf("%s: write %04h of %0d whose reg_ack lands at edge %0d after rst_n falls, %s, reads %0d, expected %0d",
+                     test_name, address, value, landing, outcome, readback, expected));
+    check_register(address == ADDRESS_SEED ? ADDRESS_MERGE : ADDRESS_SEED);
+  endtask
+
+  task automatic test_reset_write();
+    // The acknowledge of a write without a reset, rise of the request to rise of reg_ack
+    begin
+      realtime     raise_reg_edge;
+      logic [31:0] read_data;
+      bit          acknowledged;
+      longint      request_edge;
+      longint      done_edge;
+      int          record;
+      repeat (2) @(posedge reg_clk);
+      @(negedge reg_clk);
+      raise_reg_edge = last_reg_edge_time;
+      reg_addr <= ADDRESS_SEED;
+      reg_write <= 1'b1;
+      reg_wdata <= seed_register;
+      reg_req <= 1'b1;
+      request_edge = edge_count;
+      record = note_write_request(ADDRESS_SEED, seed_register, request_edge);
+      complete_request("write 0001", read_data, acknowledged, done_edge);
+      writes_done++;
+      if (!acknowledged)
+        fail($sformatf("%s: write 0001 not acknowledged", test_name));
+      note_write_done(ADDRESS_SEED, seed_register, record, request_edge, done_edge);
+      ack_edges_from_raise = int'((ack_rise_time - raise_reg_edge) / REG_PERIOD_NS);
+    end
+
+    // Without the reset the core would write the register from seven edges after the fall to
+    // seven edges before it, so at edges 1 and 2 among others
+    for (int position = 7; position >= -7; position--)
+      write_across_reset(position[0] ? ADDRESS_MERGE : ADDRESS_SEED, position[0] ? 32'(100 - position) : 32'(40 - position),
+                         1'b0, position);
+
+    // The acknowledge lands from four edges before the fall to seven edges after it
+    for (int position = -3; position <= 7; position++)
+      write_across_reset(position[0] ? ADDRESS_MERGE : ADDRESS_SEED, position[0] ? 32'(200 + position) : 32'(60 + position),
+                         1'b1, position);
+
+    for (int landing = 0; landing <= CORE_RESET_EDGE + 1; landing++)
+      if (!landed.exists(landing))
+        fail($sformatf("%s: no acknowledge of a write landed at edge %0d after rst_n fell", test_name, landing));
+    if (writes_repeated == 0)
+      fail($sformatf("%s: no write was performed again after the release", test_name));
+  endtask
+
   // Random traffic and register accesses
   task automatic test_random();
     tower_event  events [$];
@@ -2618,7 +3175,24 @@ module tau_tb;
     check_counters();
   endtask
 
+  // A run may name several tests, separated by commas, which then follow one another
   task automatic run_test();
+    string names [$];
+    int    first;
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    foreach (names[index]) begin
+      test_name = names[index];
+      run_one_test();
+    end
+    test_name = run_name;
+  endtask
+
+  task automatic run_one_test();
     case (test_name)
       "workload": test_workload();
       "ties": test_ties();
@@ -2630,6 +3204,9 @@ module tau_tb;
       "lut": test_lut();
       "reset_core": test_reset_core();
       "reset_port": test_reset_port();
+      "reset_pulse": test_reset_pulse();
+      "reset_port_pulse": test_reset_port_pulse();
+      "reset_write": test_reset_write();
       "random": test_random();
       "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
@@ -2640,6 +3217,7 @@ module tau_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    run_name = test_name;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("failure_limit=%d", failure_limit));
