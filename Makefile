@@ -349,10 +349,12 @@ check-eco: $(ECO)/$(TOP).odb $(FINAL)/$(TOP).odb
 .PHONY: all signoff
 all: final gds views eco eco-gds eco-views
 
-# The sign-off command, then the project's own checks of what it does not judge.
+# The sign-off command, then the project's own checks of what it does not judge. RELEASE=1 applies
+# the release bars, under which nothing may stay open.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 signoff: all
 	@status=0; \
-	  signoff run signoff/tau.toml --out build/signoff/tau || status=1; \
-	  signoff run signoff/tau-eco.toml --out build/signoff/tau-eco || status=1; \
+	  signoff run signoff/tau.toml $(SIGNOFF_FLAGS) --out build/signoff/tau || status=1; \
+	  signoff run signoff/tau-eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tau-eco || status=1; \
 	  $(MAKE) check-targets scan-sim xcheck check-eco eco-equiv || status=1; \
 	  exit $$status
