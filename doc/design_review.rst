@@ -25,8 +25,9 @@ Serious
      - Each half's running sum is loaded on its row 0 and the subtraction is
        masked for rows 0 to 6.
      - ``framing`` (a good event right after an aborted one), ``reset_core``,
-       four-state runs of the bench, gate-level runs from random starts (not
-       yet run)
+       four-state runs of the bench, gate-level runs of the bench from three
+       random starts and from all ones (sign-off ``gatesim``, both netlists,
+       run record of the closure review)
    * - DR-2
      - Equal towers at half 0 index 0 and half 1 index 0 in one row each see
        the other as the left neighbour, both lose the tie, and the tau is
@@ -131,8 +132,11 @@ Minor
        buffers in all.
      - The macro clock pins are tapped up to 40 ps ahead of the flops that
        drive them.
-     - hold buffer count after the clock tree and the skew report (not yet
-       run)
+     - hold buffers in the flow's logs: 1,753 after the clock tree and 884
+       at global route for the whole design, fewer than the 3,700 estimated
+       for the macro inputs alone; macro
+       clock pins 15 to 24 ps ahead of their flops and skew 35.8 ps at SS
+       (``make check-clock``). Layout of the closure review's sign-off.
 
 Second review
 -------------
@@ -196,3 +200,72 @@ and DR-19 changed the RTL, and DR-21 the constraints and the clock tree.
        one starts no event and gives no words, and voids the event in
        flight.
      - ``framing`` (A voided, B accepted, counts checked)
+
+Closure review
+--------------
+
+A closure review read both signed-off revisions (the base layout of commit
+510e3bf and the late change) as a block owner's reviewer would before
+hand-off. It found seven items. Only the configurations, the sign-off feed,
+the bench, the documents and the Makefile changed; the RTL and both layouts
+did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - CR-1
+     - Serious. The late change's sign-off included only the base limits, so
+       its ``sdc`` check bound the tau outputs to 402 ps and the tower inputs
+       to 357 ps. A copy of its constraints left at those budgets would have
+       passed the same run.
+     - The late change's own budgets (428 ps in, 491 ps out) come first in
+       its configuration, so they bind.
+     - sign-off ``sdc`` of the late change (budgets bound, run record of the
+       closure review)
+   * - CR-2
+     - Minor. The late change's frozen table excepted every output buffer,
+       so ``reg_ack``, ``reg_rdata`` and ``scan_out`` buffers could have
+       moved unnoticed.
+     - The table names the 131 buffers that drive the tau pins.
+     - sign-off ``frozen`` (fails on ``output5104`` when that name is left
+       out)
+   * - CR-3
+     - Serious. The static drop was judged with every M7 strap fed along its
+       whole length, which no top provides. Fed only where M8 straps cross,
+       the ring macros in the west column draw their current along M7
+       straps between the crossings.
+     - The specification derives the top's largest M8 strap pitch, and the
+       sign-off analysis is fed only at the crossings that pitch gives.
+     - sign-off ``ir`` of both revisions at that feed
+   * - CR-4
+     - Serious. The specification still planned about 50,000 cells and ten
+       macros, against 57,590 synthesized and 64,136 placed cells with nine
+       macros, and two records disagreed on what kept register polarity
+       costs.
+     - The planned size is corrected from one count of the synthesized
+       netlist, which the other documents cite.
+     - the cell count by unit in the trial synthesis record
+   * - CR-5
+     - Serious. No run drove a reset pulse shorter than a clock period in
+       mid-traffic, on either domain, or a threshold write acknowledged in
+       the two edges before the core takes a reset.
+     - Directed bench runs with the outcomes that the specification and the
+       interface notes state.
+     - see below
+   * - CR-6
+     - Minor. Two rows above named covering runs as not yet run after they
+       had passed.
+     - The cover column names the run of each row.
+     - this document
+   * - CR-7
+     - Minor. The Makefile's check targets were long shell lines that ran a
+       check, built a planted bad copy and searched its messages.
+     - Each check and its planted case is a short script of its own, and
+       the Makefile lists the steps.
+     - the same make targets, each seen to pass and to reject its planted
+       case

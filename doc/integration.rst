@@ -2,58 +2,88 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``tau`` in the processor top.
-The ports, registers and handshake are in the interface notes, and the
-function in the specification.
+They cover both revisions of the block: the base layout, and the late change
+that moves the tau bus to the north edge. The ports, registers and handshake
+are in the interface notes, and the function in the specification.
 
 Hand-off views
 --------------
 
-``make`` builds every view from the committed sources. Nothing below is
-committed.
+``make`` builds every view of both revisions from the committed sources, and
+``make signoff`` then judges both. Nothing below is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
+     - base revision
+     - late change
+     - command
+   * - layout (GDS)
      - ``build/flow/final/tau_top.gds``
-   * - abstract
+     - ``build/eco/tau_top.gds``
+     - ``make gds``, ``make eco-gds``
+   * - routed database and DEF
+     - ``build/flow/final/tau_top.odb``, ``.def``
+     - ``build/eco/tau_top.odb``, ``.def``
+     - ``make final``, ``make eco``
+   * - abstract (LEF)
      - ``build/views/tau_top.lef``
+     - ``build/eco/views/tau_top.lef``
+     - ``make views``, ``make eco-views``
    * - timing models
      - ``build/views/tau_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - netlist
-     - ``build/flow/final/tau_top.v`` (with fill and taps:
-       ``tau_top_physical.v``)
+     - ``build/eco/views/tau_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``make views``, ``make eco-views``
+   * - constraints, one file a mode
+     - ``build/views/tau_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - ``build/eco/views/tau_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - ``make views``, ``make eco-views``
+   * - netlist (with taps and fill: ``tau_top_physical.v``)
+     - ``build/flow/final/tau_top.v``
+     - ``build/eco/tau_top.v``
+     - ``make final``, ``make eco``
    * - parasitics
      - ``build/flow/final/tau_top_slow.spef``, ``_typical.spef``,
        ``_fast.spef``
-   * - constraints
-     - ``build/views/tau_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - ``build/eco/tau_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``make final``, ``make eco``
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without the driving cells, so the fast model carries the
-fast clock-to-output and the clock port's driver is not counted twice.
-
-The late change (``make eco``) has the same set of views under
-``build/eco/``: ``tau_top.gds``, ``tau_top.v``, ``tau_top_physical.v`` and the
-SPEF files, and ``views/`` with the LEF, the three timing models and the SDC
-of each mode. Its functional SDC carries the new budgets (tower input 428 ps,
-tau output 491 ps).
+fast clock-to-output and the clock port's driver is not counted twice. The
+late change's functional SDC carries its own budgets (below). ``make
+eco-equiv`` proves the late change's netlist equivalent to the RTL.
 
 Outline and pins
 ----------------
 
-The die is 202.752 by 145.8 um (core 200.556 by 143.64 um, 1.08 um margin).
-Its width is exactly 33 M7 bands of 6.144 um. Pins follow the order in the
-interface notes: the tower bus on M6 on the west edge over the ring macros,
-the tau bus in the upper half of the east edge, the register port and clocks
-on the south edge with ``clk`` at its middle, and the test pins in the west
-half of the north edge. The east half of the north edge is free for the late
-change. In the late change's layout the tau bus stands there on M5, west to
-east in bit order with ``tau_valid``, ``tau_first`` and ``tau_error``
-between bits 63 and 64, and every other pin is where the base revision has
-it.
+The die is 202.752 by 145.8 um (29,561.2 um2; core 200.556 by 143.64 um,
+1.08 um margin). Its width is exactly 33 M7 bands of 6.144 um. Pins follow
+the order in the interface notes: south to north on the west and east edges,
+west to east on the south and north edges, in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - base revision
+     - late change
+   * - ``tower_data``, ``tower_valid``, ``tower_first``
+     - west edge, M6, over the ring macros
+     - unchanged
+   * - ``tau_data``, ``tau_valid``, ``tau_first``, ``tau_error``
+     - upper half of the east edge, M4
+     - east half of the north edge, M5, control pins between bits 63 and 64
+   * - register port, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
+     - south edge, M5, ``clk`` at its middle
+     - unchanged
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - west half of the north edge, M5
+     - unchanged
+   * - ``VDD``, ``VSS``
+     - M7 straps
+     - unchanged
 
 M7 reservation
 --------------
@@ -62,18 +92,22 @@ The top routes its link buses over the block on one M7 track in three. In
 every 96 M7 tracks (6.144 um) the last 32 tracks are left to the top, so the
 bands start 4.064 um into each period and are 2.048 um wide. No block metal,
 supplies included, touches them, and the LEF leaves them open. The block's
-own routing used 32% of the M7 tracks (``make check-m7``, layout of commit
-510e3bf).
+own routing uses 32% of the M7 tracks (``make check-m7``).
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` are M7 straps outside the reserved bands, alternating,
-each net every 12.288 um. The static IR-drop limit of 3% per rail is the
-block's whole budget in the current run, fed over all its M7 straps. The
-top's own grid drop adds to it, so the chip plan must give the block a share
-of the total drop. The power assumes 1.5 mW on each LUT macro and 1.0 mW on
-each ring macro.
+``VDD`` and ``VSS`` are M7 straps, 0.544 um wide, outside the reserved bands,
+alternating, each net every 12.288 um. The top must feed them from M8 straps
+of each net that are at most 30 um apart over the block, with the outermost
+of each net within 15 um of the north and south core edges, and at least
+0.9 um wide where they cross. Fed only at those crossings, the block's own
+static drop is 1.86% at VDD and 1.56% at VSS (sign-off of the closure
+review), at the workload's 66.8 mW. That is 62% of the 3% limit, so the
+top's grid and bumps may add at most 1.14 points. The derivation, with the
+drop at other pitches, is in the specification (section "Power, routing and
+clock tree"). The power assumes 1.5 mW on each LUT macro and 1.0 mW on each
+ring macro, and the worst drop is at a ring macro's supply pin.
 
 Clocks
 ------
@@ -86,7 +120,7 @@ of 320 to 350 ps at SS, the ``reg_clk`` tree by a chain of root buffers, and
 the port registers lie within 30 ps of the core mean. At FF the constraints
 count from our own mean, which is far earlier, as is the top's. The SDC
 files in the hand-off views are written at SS, so they carry the widened
-budgets.
+budgets. The late change keeps the clock tree of the base revision unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +144,42 @@ budgets.
      - 336.9 ps
      -
 
-These figures come from ``make check-clock`` on the layout of commit
-510e3bf. The macro clock pins are tapped 15 to 24 ps ahead of the flops
-that drive them, for hold at their inputs.
+These figures come from ``make check-clock`` on the layout of the closure
+review's sign-off. The macro clock pins are tapped 15 to 24 ps ahead of the
+flops that drive them, for hold at their inputs.
+
+Hold margin at the ports
+------------------------
+
+The hold slack at each port group, against the budgets' minimum delays in the
+functional SDC, is the margin that the block leaves to a top that times it
+with its views. Figures are the worst of each group from the sign-off of the
+closure review, base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - hold slack, FF
+     - hold slack, SS
+   * - ``reg_addr``, ``reg_wdata``, ``reg_write``, ``reg_req``
+     - +7.2 ps (``reg_wdata[30]``)
+     - +39.3 ps
+   * - ``tower_data``, ``tower_valid``, ``tower_first``
+     - +16.3 ps (``tower_data[35]``)
+     - +61.8 ps
+   * - ``tau_data``, ``tau_valid``, ``tau_first``, ``tau_error``
+     - +41.0 ps (``tau_data[60]``)
+     - +75.0 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - +79.0 ps (``reg_rdata[26]``)
+     - +149.6 ps
+
+ECO_HOLD_LINE
+
+Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
+block alone, so a top that times the block flat should expect its port hold
+margins to shrink by about that much.
 
 Scan
 ----
@@ -124,4 +191,49 @@ output, because ASAP7's scan flop has only an inverted output. The four reset
 synchroniser flops with an asynchronous clear are not on any chain. The two
 flops behind each of them are scanned. Each ``scan_out`` is gated by
 ``scan_en``, so it is 0 in function mode. Shift runs at 10 ns with
-``test_mode`` and ``scan_en`` at 1.
+``test_mode`` and ``scan_en`` at 1. The late change moves no flop, so its
+chains are those of the base revision.
+
+Late change
+-----------
+
+The late change is an ECO on the routed base database (``flow/eco.tcl``),
+with its own functional constraints. Only the tau bus differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - late change
+   * - tau bus pins
+     - 131, east edge, M4
+     - 131, north edge east half, M5
+   * - tau output budget
+     - 402 ps
+     - 491 ps
+   * - tower input budget
+     - 357 ps
+     - 428 ps
+   * - standard cells (taps and fill left out)
+     - 64,136
+     - 64,242
+   * - cells added, resized, moved
+     -
+     - 106 added, 5 resized, 131 moved (0.38% of cells, limit 3%)
+   * - clock tree, macros, flops, other pins
+     -
+     - unchanged (sign-off ``frozen``)
+
+The 131 output buffers (``output4974`` to ``output5104``) move under their
+new pins, and repair adds buffers on the longer nets between them and the
+sorter's output flops.
+
+Estimates
+---------
+
+The SRAM macros have only typical timing and power views. Their SS and FF
+timing is the typical view with a cell derate, and their power is the 1.5 and
+1.0 mW stated above, so the power (66.8 mW), the IR drop and the macro
+timing arcs at SS and FF are estimates until the memory views are
+characterised at every corner.
