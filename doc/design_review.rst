@@ -255,8 +255,10 @@ did not.
        mid-traffic, on either domain, or a threshold write acknowledged in
        the two edges before the core takes a reset.
      - Directed bench runs with the outcomes that the specification and the
-       interface notes state.
-     - see below
+       interface notes state. The RTL passed them unchanged.
+     - ``reset_pulse``, ``reset_port_pulse`` and ``reset_write``, chained
+       into the ``reset_core`` and ``reset_port`` runs, on the RTL and both
+       netlists (sign-off ``bench`` and ``gatesim`` of the closure review)
    * - CR-6
      - Minor. Two rows above named covering runs as not yet run after they
        had passed.

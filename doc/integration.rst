@@ -175,7 +175,9 @@ closure review, base revision.
      - +79.0 ps (``reg_rdata[26]``)
      - +149.6 ps
 
-ECO_HOLD_LINE
+In the late change the tau outputs leave +56.1 ps at FF and +103.5 ps at SS
+(``tau_data[122]``), against its own budgets, and the other groups are as
+above (sign-off of the closure review, late change).
 
 Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
 block alone, so a top that times the block flat should expect its port hold
