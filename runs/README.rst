@@ -99,6 +99,36 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,578 um2, 64,242 cells, 51.9%
      - ``06-late-change.rst``
+   * - closure review, base revision
+     - 9d7a751
+     - SIGNOFF PASS
+     - +25.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,570 um2, 64,136 cells, 51.9%
+     - ``07-closure-review.rst``
+   * - closure review, late change
+     - 9d7a751
+     - SIGNOFF PASS
+     - +25.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,578 um2, 64,242 cells, 51.9%
+     - ``07-closure-review.rst``
+   * - release 1.0, clean clone, both revisions
+     - 6bae0f8
+     - SIGNOFF PASS, both, release bars
+     - +25.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 10,570 and 10,578 um2, 51.9%
+     - ``08-release-1.0.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
