@@ -99,6 +99,26 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,578 um2, 64,242 cells, 51.9%
      - ``06-late-change.rst``
+   * - IR feed trial, one point a crossing, 60 um
+     - 9d7a751 (uncommitted trial configuration)
+     - sign-off FAIL (ir, ``--only power,ir``)
+     -
+     -
+     -
+     -
+     -
+     - 4.19% VDD, 3.65% VSS
+     - ``07-closure-review.rst``
+   * - late change constraints at the base budgets (planted)
+     - 766f221
+     - sign-off FAIL (sdc, as it must)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``07-closure-review.rst``
    * - closure review, base revision
      - 9d7a751
      - SIGNOFF PASS
