@@ -110,7 +110,7 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 4.19% VDD, 3.65% VSS
      - ``07-closure-review.rst``
    * - late change constraints at the base budgets (planted)
-     - 766f221
+     - 6bae0f8
      - sign-off FAIL (sdc, as it must)
      -
      -
