@@ -240,7 +240,7 @@ $(BUILD)/netlist/verdict.txt: $(BUILD)/stitch/$(TOP).odb $(RTL_LIST) $(RTL_FILES
 # Broken copies of the functional constraints and of the stitched layout must fail the CI checks,
 # with the faults that were planted.
 check-flow-cases: $(BUILD)/stitch/$(TOP).odb $(BUILD)/netlist/verdict.txt
-	@MAKE='$(MAKE)' BROKEN_EQUIV_DIR=$(BROKEN_EQUIV_DIR) $(RUN_CHECK) tests/run/check_flow_cases.sh
+	@MAKE='$(MAKE_COMMAND)' BROKEN_EQUIV_DIR=$(BROKEN_EQUIV_DIR) $(RUN_CHECK) tests/run/check_flow_cases.sh
 
 broken-equiv:
 	@tclsh $(FLOORPLAN_CASE)/break_netlist.tcl $(BUILD)/netlist/$(TOP)_no_scan_out.v $(BUILD)/check/broken_netlist.v
@@ -350,11 +350,25 @@ check-eco: $(ECO)/$(TOP).odb $(FINAL)/$(TOP).odb
 all: final gds views eco eco-gds eco-views
 
 # The sign-off command, then the project's own checks of what it does not judge. RELEASE=1 applies
-# the release bars, under which nothing may stay open.
+# the release bars, under which nothing may stay open. Every check runs even after a failure, and the
+# target fails at the end if any did. Only the line that calls make again names it, so that a dry run
+# (make -n) prints the commands and runs none of them: make runs such a line even then, with -n.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_STATUS := build/signoff/status.txt
+.PHONY: own-checks
+own-checks: check-targets scan-sim xcheck check-eco eco-equiv
+
 signoff: all
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
 	  signoff run signoff/tau.toml $(SIGNOFF_FLAGS) --out build/signoff/tau || status=1; \
 	  signoff run signoff/tau-eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tau-eco || status=1; \
-	  $(MAKE) check-targets scan-sim xcheck check-eco eco-equiv || status=1; \
-	  exit $$status
+	  echo "sign-off $$status" > $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory own-checks || echo "own checks 1" >> $(SIGNOFF_STATUS)
+	@! grep -q ' 1$$' $(SIGNOFF_STATUS)
+
+# DRY RUN
+# make -n signoff must print and run nothing. A copy of the fault that once made it run (a recipe line
+# that both runs a command and calls make) must be caught.
+.PHONY: check-dry-run
+check-dry-run:
+	@bash tests/run/check_dry_run.sh
