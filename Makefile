@@ -42,7 +42,7 @@ define run_stage
 	  if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1)/$(1).log"; exit $$status; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan global stitch place cts groute route final gds views check-targets \
+.PHONY: FORCE synth floorplan pdn scan global stitch spares place cts groute route final gds views check-targets \
   check-clock check-vt check-m7 check-final-floorplan check-floorplan ci-flow \
   check-constraints check-layout check-flow-cases broken-equiv equiv picture clean-flow
 
@@ -100,10 +100,20 @@ $(BUILD)/stitch/inputs.sha: flow/scan_stitch.tcl $(FLOW_COMMON) $(BUILD)/global/
 $(BUILD)/stitch/$(TOP).odb: $(BUILD)/stitch/inputs.sha
 	$(call run_stage,stitch,$(call place_and_route,flow/scan_stitch.tcl))
 
+# SPARE CELLS
+# Spare groups on their grid, after global placement and scan stitching, locked in place from here on.
+spares: $(BUILD)/spares/$(TOP).odb
+
+$(BUILD)/spares/inputs.sha: flow/spares.tcl $(FLOW_COMMON) $(BUILD)/stitch/$(TOP).odb FORCE
+	$(update_stamp)
+
+$(BUILD)/spares/$(TOP).odb: $(BUILD)/spares/inputs.sha
+	$(call run_stage,spares,$(call place_and_route,flow/spares.tcl))
+
 # DETAILED PLACEMENT
 place: $(BUILD)/place/$(TOP).def
 
-$(BUILD)/place/inputs.sha: flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/stitch/$(TOP).odb FORCE
+$(BUILD)/place/inputs.sha: flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/spares/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha
@@ -253,7 +263,7 @@ picture: $(FINAL)/$(TOP).odb
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/global $(BUILD)/stitch \
-	  $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/check $(BUILD)/netlist \
+	  $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/check $(BUILD)/netlist \
 	  $(BUILD)/equiv $(BUILD)/broken_layout $(BUILD)/broken_clock $(VIEWS)
 
 # SCAN SHIFT AND UNKNOWN STATE

@@ -129,3 +129,106 @@ proc time_scan_paths {} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
   set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -clock reg_clk]
 }
+
+# SPARE CELLS
+# Macro keep-outs are the placement blockages. A channel is the gap between two keep-outs that face
+# each other across less than 30 um over a common height. Each is {kind llx lly urx ury} in um.
+proc spare_keepouts {} {
+  set boxes {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  set keepouts [lmap box $boxes { list keepout {*}$box }]
+  foreach a $boxes {
+    foreach b $boxes {
+      lassign $a allx ally aurx aury
+      lassign $b bllx blly burx bury
+      set low [expr {max($ally, $blly)}]
+      set high [expr {min($aury, $bury)}]
+      if {$bllx > $aurx && $bllx - $aurx < 30.0 && $high > $low} { lappend keepouts [list channel $aurx $low $bllx $high] }
+    }
+  }
+  return $keepouts
+}
+
+# Spare groups by name, each {centre_x centre_y instances}, from the instances named spare_<group>_<cell>.
+proc spare_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(r\d+c\d+)_} [$inst getName] -> group]} continue
+    dict lappend groups $group $inst
+  }
+  set result {}
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    set members [dict get $groups $group]
+    set xs {}; set ys {}
+    foreach inst $members {
+      set box [$inst getBBox]
+      lappend xs [microns [$box xMin]] [microns [$box xMax]]
+      lappend ys [microns [$box yMin]] [microns [$box yMax]]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    dict set result $group [list $x $y $members]
+  }
+  return $result
+}
+
+# The report that the next change's scripts read: groups with their centres, every spare cell with its
+# master, place and orientation, counts by type, and how far the design's flops lie from a group.
+proc write_spare_report {file stage} {
+  global design_top
+  set groups [spare_groups]
+  set channels [lmap box [spare_keepouts] { if {[lindex $box 0] ne "channel"} continue; lrange $box 1 end }]
+  set out [open $file w]
+  puts $out "# Spare cells of $design_top after the $stage stage, written by the flow at each build."
+  puts $out "# group NAME X Y CELLS: centre of the group in um and its cell count"
+  puts $out "# cell GROUP INSTANCE MASTER X Y ORIENT: lower-left corner in um"
+  set types {}
+  set cells 0
+  dict for {group entry} $groups {
+    lassign $entry x y members
+    puts $out [format "group %s %.3f %.3f %d" $group $x $y [llength $members]]
+  }
+  dict for {group entry} $groups {
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lindex $entry 2]] {
+      lassign [$inst getLocation] x y
+      set master [[$inst getMaster] getName]
+      puts $out [format "cell %s %s %s %.3f %.3f %s" $group [$inst getName] $master [microns $x] [microns $y] [$inst getOrient]]
+      dict incr types $master
+      incr cells
+    }
+  }
+  foreach master [lsort [dict keys $types]] { puts $out "type $master [dict get $types $master]" }
+  # Distance from each flop of the design to the centre of the nearest group.
+  set farthest 0.0
+  set farthest_name ""
+  set outside 0.0
+  set flops 0
+  set in_channel 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set fx [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set fy [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set nearest 1e9
+    dict for {group entry} $groups {
+      set d [expr {hypot($fx - [lindex $entry 0], $fy - [lindex $entry 1])}]
+      if {$d < $nearest} { set nearest $d }
+    }
+    incr flops
+    set channel 0
+    foreach box $channels {
+      lassign $box llx lly urx ury
+      if {$fx > $llx && $fx < $urx && $fy > $lly && $fy < $ury} { set channel 1 }
+    }
+    if {$channel} { incr in_channel } elseif {$nearest > $outside} { set outside $nearest }
+    if {$nearest > $farthest} { set farthest $nearest; set farthest_name [$inst getName] }
+  }
+  puts $out [format "total groups %d cells %d" [dict size $groups] $cells]
+  puts $out [format "coverage flops %d farthest %.1f um (%s), outside the LUT channel %.1f um, %d flops in the channel" \
+    $flops $farthest $farthest_name $outside $in_channel]
+  close $out
+}

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage stitch
+open_stage spares
 
 # REPAIR
 buffer_ports

@@ -132,6 +132,7 @@ close $report
 puts [read [open $eco_dir/eco.txt]]
 
 # RESULT
+write_spare_report $eco_dir/spares.rpt eco
 write_db $eco_dir/$design_top.odb
 write_def $eco_dir/$design_top.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $eco_dir/$design_top.v

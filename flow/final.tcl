@@ -9,6 +9,10 @@ file mkdir $final
 write_db $final/$design_top.odb
 write_def $final/$design_top.def
 
+# SPARE CELLS
+# The report that a later change in the metal layers starts from.
+write_spare_report $final/spares.rpt final
+
 # NETLISTS
 # The logical netlist leaves out taps and fill, for simulation and equivalence. The physical one keeps
 # every cell and the supplies, for layout against schematic.

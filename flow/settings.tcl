@@ -103,3 +103,39 @@ set scan_balance 0.10                   ;# largest spread of chain lengths, as a
 set lockup_master DLLx1_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L    ;# scan_out is the chain tail AND scan_en
 set scan_out_buffer BUFx4_ASAP7_75t_L
+
+# SPARE CELLS
+# Groups of spare gates on a regular grid over the standard-cell area, so that a later change of
+# function can be made in the metal layers alone. Each group holds the gates that a small control or
+# datapath fix needs: inverters and a buffer, 2-input NAND and NOR, AND-OR-invert and OR-AND-invert,
+# an XOR, an AND-OR that serves as a 2:1 mux with one of the inverters on its select (the kit has no
+# mux cell), and a flop. The flop has no scan input and stays off the chains. Every input is tied low
+# through a tie cell of its row, and every output is open. The grid has 8 columns and 6 rows over the
+# standard-cell area; points inside a macro keep-out are dropped, and the others go to the nearest
+# free place clear of the keep-outs, the channel between the LUT columns and the core edges. A point in
+# the channel with no free place within reach is dropped.
+set spare_columns 8
+set spare_rows 6
+set spare_cells {
+  flop  DFFHQNx1_ASAP7_75t_L
+  xor   XOR2x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  ao22  AO22x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  nand0 NAND2x1_ASAP7_75t_L
+  nand1 NAND2x1_ASAP7_75t_L
+  nor0  NOR2x1_ASAP7_75t_L
+  nor1  NOR2x1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  inv0  INVx2_ASAP7_75t_L
+  inv1  INVx1_ASAP7_75t_L
+  inv2  INVx1_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clock_port clk
+set spare_macro_clearance 3.0           ;# um beyond a macro keep-out or the LUT channel
+set spare_edge_clearance 6.0            ;# um from the core edges, where the pins and their buffers lie
+set spare_search_radius 25.0            ;# um round a grid point in which a free place is sought
+

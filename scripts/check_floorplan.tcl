@@ -429,6 +429,97 @@ set mean [expr {double($chained) / $chain_target}]
 set spread [expr {$mean > 0 ? ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean : 1}]
 if {$spread > $chain_spread_limit} { fail "scan: chain lengths spread by [format %.3f $spread]" }
 
-puts [format "check_floorplan: %s, utilisation %.3f, aspect %.3f, M7 reserved %.3f, chains %s (spread %.3f), %d faults" \
-  [expr {[llength $failures] ? "FAIL" : "pass"}] $utilisation $aspect $share $lengths $spread [llength $failures]]
+# SPARE CELLS
+# The groups of the spare-cell grid, each complete, fixed in place, with every input tied low by a tie
+# cell of its own group and every output open; the flop is clocked from the core clock port through the
+# tree. Every flop of the design outside the LUT channel lies within the coverage limit of a group.
+set spare_groups_expected 45            ;# an 8 x 6 grid less two points in the east LUT column and one in the channel
+set spare_coverage_limit 20.0           ;# um from a flop outside the LUT channel to the nearest group centre
+set spare_expected [dict create tie0 $spare_tie tie1 $spare_tie]
+foreach {suffix name} $spare_cells { dict set spare_expected $suffix $name }
+set spare_members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(r\d+c\d+)_(\w+)$} [$inst getName] -> group suffix]} { dict set spare_members $group $suffix $inst }
+}
+set spare_centres {}
+dict for {group members} $spare_members {
+  set xs {}
+  set ys {}
+  dict for {suffix expected} $spare_expected {
+    if {![dict exists $members $suffix]} { fail "spares: group $group lacks its $suffix"; continue }
+    set inst [dict get $members $suffix]
+    set master [[$inst getMaster] getName]
+    if {$master ne $expected} { fail "spares: [$inst getName] is $master, not $expected" }
+    if {![$inst isFixed]} { fail "spares: [$inst getName] is not fixed in place" }
+    lassign [box_um $inst] llx lly urx ury
+    lappend xs $llx $urx
+    lappend ys $lly $ury
+    foreach term [$inst getITerms] {
+      set mterm [$term getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$term getNet]
+      set pin [$mterm getName]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {[string match tie* $suffix]} continue
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "spares: [$inst getName]/$pin is not open"
+        }
+      } elseif {$pin eq "CLK"} {
+        if {$net eq "NULL" || [clock_port $net] ne $spare_clock_port} { fail "spares: [$inst getName] is not clocked from $spare_clock_port" }
+      } else {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match spare_${group}_tie* [[$other getInst] getName]]} { set tied 1 }
+          }
+        }
+        if {!$tied} { fail "spares: [$inst getName]/$pin is not tied by its group" }
+      }
+    }
+  }
+  if {[llength $xs]} {
+    dict set spare_centres $group [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  }
+}
+set spare_group_count [dict size $spare_members]
+if {$spare_group_count != $spare_groups_expected} { fail "spares: $spare_group_count groups, not $spare_groups_expected" }
+# The LUT channel is the gap between two keep-outs that face each other across less than 30 um.
+set channels {}
+foreach a $keepouts {
+  foreach b $keepouts {
+    set low [expr {max([$a yMin], [$b yMin])}]
+    set high [expr {min([$a yMax], [$b yMax])}]
+    if {[$b xMin] > [$a xMax] && [um [expr {[$b xMin] - [$a xMax]}]] < 30.0 && $high > $low} {
+      lappend channels [list [um [$a xMax]] [um $low] [um [$b xMin]] [um $high]]
+    }
+  }
+}
+set spare_farthest 0.0
+set spare_farthest_outside 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  lassign [box_um $inst] llx lly urx ury
+  set fx [expr {($llx + $urx) / 2}]
+  set fy [expr {($lly + $ury) / 2}]
+  set nearest 1e9
+  dict for {group centre} $spare_centres {
+    set nearest [expr {min($nearest, hypot($fx - [lindex $centre 0], $fy - [lindex $centre 1]))}]
+  }
+  set spare_farthest [expr {max($spare_farthest, $nearest)}]
+  set in_channel 0
+  foreach box $channels {
+    lassign $box cllx clly curx cury
+    if {$fx > $cllx && $fx < $curx && $fy > $clly && $fy < $cury} { set in_channel 1 }
+  }
+  if {!$in_channel && $nearest > $spare_farthest_outside} {
+    set spare_farthest_outside $nearest
+    if {$nearest > $spare_coverage_limit} { fail [format "spares: [$inst getName] lies %.1f um from the nearest group" $nearest] }
+  }
+}
+puts [format "spares: %d groups of %d cells, farthest flop %.1f um from a group, %.1f um outside the LUT channel" \
+  $spare_group_count [dict size $spare_expected] $spare_farthest $spare_farthest_outside]
+
+puts [format "check_floorplan: %s, utilisation %.3f, aspect %.3f, M7 reserved %.3f, chains %s (spread %.3f), %d spare groups, %d faults" \
+  [expr {[llength $failures] ? "FAIL" : "pass"}] $utilisation $aspect $share $lengths $spread $spare_group_count [llength $failures]]
 exit [expr {[llength $failures] > 0}]

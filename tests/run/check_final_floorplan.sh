@@ -8,7 +8,7 @@ mkdir -p "$CHECK_DIR"
 def=$FINAL/$TOP.def
 log=$CHECK_DIR/floorplan_final.log
 CHECK_DEF=$def openroad -exit scripts/check_floorplan.tcl > "$log" 2>&1 || status=$?
-grep -hE '^(FAIL|utilisation|check_floorplan)' "$log"
+grep -hE '^(FAIL|utilisation|spares|check_floorplan)' "$log"
 
 # PLANTED LOW UTILISATION
 thin_def=$CHECK_DIR/thin_routed.def

@@ -8,7 +8,7 @@ mkdir -p "$CHECK_DIR"
 def=$BUILD/place/$TOP.def
 log=$CHECK_DIR/floorplan.log
 CHECK_DEF=$def openroad -exit scripts/check_floorplan.tcl > "$log" 2>&1 || status=$?
-grep -E '^(FAIL|utilisation|check_floorplan)' "$log"
+grep -E '^(FAIL|utilisation|spares|check_floorplan)' "$log"
 
 # PLANTED MOVED PIN
 moved_def=$CHECK_DIR/moved_pin.def
@@ -33,6 +33,18 @@ if CHECK_DEF=$ungated_def openroad -exit scripts/check_floorplan.tcl > "$ungated
   exit 1
 fi
 echo "check_floorplan rejects an ungated scan output, as it must"
+
+# PLANTED MISSING SPARE GROUP
+gap_def=$CHECK_DIR/spare_gap.def
+gap_log=$CHECK_DIR/floorplan_spare_gap.log
+IN_DEF=$def OUT_DEF=$gap_def openroad -exit tests/cases/floorplan/remove_spare_group.tcl \
+  > "$CHECK_DIR/spare_gap.log" 2>&1
+if CHECK_DEF=$gap_def openroad -exit scripts/check_floorplan.tcl > "$gap_log" 2>&1 \
+  || ! grep -q '^FAIL spares: 44 groups, not 45' "$gap_log"; then
+  echo "check_floorplan did not reject a layout without spare group r2c3"
+  exit 1
+fi
+echo "check_floorplan rejects a layout without spare group r2c3, as it must"
 
 # PLACED DESIGN RESULT
 exit "$status"
