@@ -42,7 +42,7 @@ define run_stage
 	  if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1)/$(1).log"; exit $$status; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan global stitch spares place cts groute route final gds views check-targets \
+.PHONY: FORCE synth floorplan pdn scan global stitch spares place cts port_hold groute route final gds views check-targets \
   check-clock check-vt check-m7 check-final-floorplan check-floorplan ci-flow \
   check-constraints check-layout check-flow-cases broken-equiv equiv picture clean-flow
 
@@ -128,10 +128,20 @@ $(BUILD)/cts/inputs.sha: flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/place/
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts,$(call place_and_route,flow/cts.tcl) && $(call report_stage,cts,placement))
 
+# INPUT PORT HOLD
+# Delay buffers in front of the registers that input ports reach, up to the ports' own hold target.
+port_hold: $(BUILD)/port_hold/$(TOP).odb
+
+$(BUILD)/port_hold/inputs.sha: flow/port_hold.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/cts/$(TOP).odb FORCE
+	$(update_stamp)
+
+$(BUILD)/port_hold/$(TOP).odb: $(BUILD)/port_hold/inputs.sha
+	$(call run_stage,port_hold,$(call place_and_route,flow/port_hold.tcl))
+
 # GLOBAL ROUTE
 groute: $(BUILD)/groute/$(TOP).odb
 
-$(BUILD)/groute/inputs.sha: flow/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/cts/$(TOP).odb FORCE
+$(BUILD)/groute/inputs.sha: flow/global_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/port_hold/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
@@ -263,7 +273,7 @@ picture: $(FINAL)/$(TOP).odb
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/global $(BUILD)/stitch \
-	  $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/check $(BUILD)/netlist \
+	  $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/port_hold $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/check $(BUILD)/netlist \
 	  $(BUILD)/equiv $(BUILD)/broken_layout $(BUILD)/broken_clock $(VIEWS)
 
 # SCAN SHIFT AND UNKNOWN STATE

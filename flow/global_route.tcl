@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_checkpoint cts {slow fast}
+open_checkpoint port_hold {slow fast}
 set_wire_parasitics
 set_wire_rc -clock -layer M5
 read_built_constraints placement

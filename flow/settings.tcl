@@ -139,3 +139,10 @@ set spare_macro_clearance 3.0           ;# um beyond a macro keep-out or the LUT
 set spare_edge_clearance 6.0            ;# um from the core edges, where the pins and their buffers lie
 set spare_search_radius 25.0            ;# um round a grid point in which a free place is sought
 
+# INPUT PORT HOLD
+# Every input port's paths get at least this hold slack at FF on placement estimates, by delay
+# buffers in front of the registers. The top's flat timing can take 4 to 6 ps off a block's hold, so
+# sign-off must show 15 ps; extracted wires read up to 3 ps less than the estimates did on these paths.
+set port_hold_target 24                 ;# ps at FF on placement estimates
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_rounds 6
