@@ -364,10 +364,31 @@ $(ECO)/netlist/verdict.txt: $(ECO)/$(TOP).odb $(RTL_LIST) $(RTL_FILES)
 check-eco: $(ECO)/$(TOP).odb $(FINAL)/$(TOP).odb
 	@$(RUN_CHECK) tests/run/check_eco.sh
 
+# GENERATED SIGN-OFF INPUTS
+# The supply feed of both revisions and the late change's frozen list come from the base layout. The
+# committed copies in signoff/ must equal these, which sign-off checks; update-signoff-inputs copies
+# them there after a change of the layout.
+SIGNOFF_INPUTS := build/signoff-inputs
+IR_FEED_ARGS := --pitch 30 --start north
+.PHONY: signoff-inputs update-signoff-inputs
+signoff-inputs: $(SIGNOFF_INPUTS)/ir_feed.toml $(SIGNOFF_INPUTS)/tau-eco.frozen.toml
+
+$(SIGNOFF_INPUTS)/ir_feed.toml: $(FINAL)/$(TOP).odb scripts/ir_feed.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/ir_feed.py --def $(FINAL)/$(TOP).def $(IR_FEED_ARGS) --out $@
+
+$(SIGNOFF_INPUTS)/tau-eco.frozen.toml: $(FINAL)/$(TOP).odb scripts/frozen_except.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/frozen_except.py --def $(FINAL)/$(TOP).def --ports 'tau_*' --out $@
+
+update-signoff-inputs: signoff-inputs
+	cp $(SIGNOFF_INPUTS)/ir_feed.toml $(SIGNOFF_INPUTS)/tau-eco.frozen.toml signoff/
+	cp $(FINAL)/spares.rpt doc/spares.rpt
+
 # HAND-OFF AND SIGN-OFF
 # The whole build: routed database, GDS and the hand-off views of both revisions.
 .PHONY: all signoff
-all: final gds views eco eco-gds eco-views
+all: final gds views signoff-inputs eco eco-gds eco-views
 
 # The sign-off command, then the project's own checks of what it does not judge. RELEASE=1 applies
 # the release bars, under which nothing may stay open. Every check runs even after a failure, and the

@@ -7,6 +7,17 @@ synth = "build/flow/synth/tau_top.v"
 def = "build/flow/final/tau_top.def"
 gds = "build/flow/final/tau_top.gds"
 
+# GENERATED INPUTS
+# The supply feed and the spare-cell report are generated from the layout; each must equal the one
+# built from this layout.
+[[rebuilt]]
+committed = "signoff/ir_feed.toml"
+built = "build/signoff-inputs/ir_feed.toml"
+
+[[rebuilt]]
+committed = "doc/spares.rpt"
+built = "build/flow/final/spares.rpt"
+
 # MODES
 [[mode]]
 name = "func"
