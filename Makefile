@@ -42,7 +42,7 @@ define run_stage
 	  if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/$(1).log; echo "$(1) failed, see $(BUILD)/$(1)/$(1).log"; exit $$status; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan global stitch spares place cts port_hold groute route final gds views check-targets \
+.PHONY: FORCE synth floorplan pdn scan global stitch spares place cts port_hold groute route port_hold_eco final gds views check-targets \
   check-clock check-vt check-m7 check-final-floorplan check-floorplan ci-flow \
   check-constraints check-layout check-flow-cases broken-equiv equiv picture clean-flow
 
@@ -157,11 +157,25 @@ $(BUILD)/route/inputs.sha: flow/detail_route.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BU
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route,$(call place_and_route,flow/detail_route.tcl))
 
+# INPUT PORT HOLD ON EXTRACTED WIRES
+# The routed layout is extracted and each input port measured at FF in function and shift mode; paths
+# still under the target get buffers by an ECO on the routed database.
+port_hold_eco: $(BUILD)/port_hold_eco/$(TOP).odb
+
+$(BUILD)/port_hold_eco/inputs.sha: flow/port_hold_measure.tcl flow/port_hold_eco.tcl $(FLOW_COMMON) $(MODE_SDC) \
+  constraints/reference.tcl $(BUILD)/route/$(TOP).odb FORCE
+	$(update_stamp)
+
+$(BUILD)/port_hold_eco/$(TOP).odb: $(BUILD)/port_hold_eco/inputs.sha
+	$(call run_stage,port_hold_eco,PORT_HOLD_MODE=func $(call place_and_route,flow/port_hold_measure.tcl) && \
+	  PORT_HOLD_MODE=shift $(call place_and_route,flow/port_hold_measure.tcl) && \
+	  $(call place_and_route,flow/port_hold_eco.tcl))
+
 # FINAL DATABASE, NETLISTS AND PARASITICS
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(TOP).odb
 
-$(FINAL)/inputs.sha: flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/route/$(TOP).odb FORCE
+$(FINAL)/inputs.sha: flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/port_hold_eco/$(TOP).odb FORCE
 	$(update_stamp)
 
 $(FINAL)/$(TOP).odb: $(FINAL)/inputs.sha
@@ -273,7 +287,7 @@ picture: $(FINAL)/$(TOP).odb
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/global $(BUILD)/stitch \
-	  $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/port_hold $(BUILD)/groute $(BUILD)/route $(BUILD)/final $(BUILD)/check $(BUILD)/netlist \
+	  $(BUILD)/spares $(BUILD)/place $(BUILD)/cts $(BUILD)/port_hold $(BUILD)/groute $(BUILD)/route $(BUILD)/port_hold_eco $(BUILD)/final $(BUILD)/check $(BUILD)/netlist \
 	  $(BUILD)/equiv $(BUILD)/broken_layout $(BUILD)/broken_clock $(VIEWS)
 
 # SCAN SHIFT AND UNKNOWN STATE

@@ -232,3 +232,14 @@ proc write_spare_report {file stage} {
     $flops $farthest $farthest_name $outside $in_channel]
   close $out
 }
+
+# INPUT PORTS
+# Input ports other than clocks, whose paths the port hold target covers.
+proc input_ports {} {
+  set ports {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[llength [get_clocks -quiet [get_full_name $port]]]} continue
+    lappend ports $port
+  }
+  return $ports
+}

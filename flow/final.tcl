@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_checkpoint route {slow fast}
+open_checkpoint port_hold_eco {slow fast}
 set_wire_parasitics
 set final $build_dir/final
 file mkdir $final
@@ -26,3 +26,19 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {slow typical fast} { write_spef $final/${design_top}_$corner.spef }
 read_built_constraints $final/${design_top}_CORNER.spef
 report_stage_timing $final
+
+# INPUT PORT HOLD
+# The worst hold slack at FF of each input port's paths in function mode, which must reach the
+# block's own target.
+set report [open $final/ports.rpt w]
+puts $report "# Worst hold slack at FF of each input port's paths, function mode, extracted wires (ps)"
+set short {}
+foreach port [input_ports] {
+  set paths [find_timing_paths -from $port -path_delay min -scenes fast -group_path_count 1]
+  if {![llength $paths]} continue
+  set slack [get_property [lindex $paths 0] slack]
+  puts $report [format "%-18s %8.1f" [get_full_name $port] $slack]
+  if {$slack < $port_hold_signoff_target} { lappend short [get_full_name $port] }
+}
+close $report
+if {[llength $short]} { error "input ports under $port_hold_signoff_target ps of hold at FF: $short" }

@@ -146,3 +146,9 @@ set spare_search_radius 25.0            ;# um round a grid point in which a free
 set port_hold_target 24                 ;# ps at FF on placement estimates
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_rounds 6
+# After routing, the ports are measured on extracted wires, where long port nets read up to 13 ps less
+# hold than their placement estimates, and each path still under this target gets its buffers by an
+# ECO on the routed database. The margin over 15 ps covers the new routes.
+set port_hold_eco_target 18             ;# ps at FF on extracted wires, func and shift modes
+set port_hold_signoff_target 15         ;# ps at FF, the block's own sign-off
+set port_hold_buffer_delay 8            ;# ps that one buffer adds at FF, roughly
