@@ -573,6 +573,25 @@ after the top's 350 ps reference.
      - north
      - 4.0 ns in the test modes
 
+Every input port's paths keep at least 15 ps of hold slack at FF in the
+block's own sign-off, since flat timing at the top can read a block's hold
+4 to 6 ps worse than the block alone. The flow meets this in two steps, and
+the constraints stay as they are; the port paths have hundreds of
+picoseconds of setup slack to give.
+
+* After the clock tree, a stage puts a delay buffer in front of each register
+  that an input port reaches with less than 24 ps of hold at FF on placement
+  estimates, a round at a time (580 buffers in two rounds).
+* The placement estimates overrate the long nets from the south-edge
+  register pins: ``reg_wdata[2]`` read 24.7 ps there and 11.2 ps on the
+  extracted routing. So after routing, a stage extracts the layout, measures
+  every input port at FF in function and shift mode, and gives each path
+  still under 18 ps a buffer for each 8 ps it lacks, by an ECO on the routed
+  database with every other cell locked (15 buffers).
+
+The final stage then measures every input port at FF on its extracted wires
+and fails the build if one is under 15 ps.
+
 DFT
 ---
 
@@ -636,6 +655,102 @@ commit 510e3bf, after the second review's fixes), and the core's aspect
 ratio is 1.396. The ring column is 129.6 um tall and fits the core's height. A
 column of two LUT macros is 84 um tall, which leaves the north-east free for
 the sorter and the output bank.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the block carries groups of spare gates, so that a later
+change of function can be made in the metal layers alone, with the base
+layers, the placement and the clock tree frozen. The fix may fall anywhere:
+in the window engine, the compaction, a lane or the sorter. So the groups
+stand on a regular grid over the whole standard-cell area, and each group
+holds what a small control or datapath fix needs.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - inversion, a mux select's complement
+   * - ``BUFx2``
+     - 1
+     - a buffer or a small delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - any 2-input function with the inverters
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - enables, clears and small decodes in one stage
+   * - ``XOR2x1``
+     - 1
+     - a parity, a compare or an increment bit
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux, with one of the inverters on its select (the kit has no
+       mux cell)
+   * - ``DFFHQNx1``
+     - 1
+     - a register bit of a fix
+   * - ``TIELOx1``
+     - 2
+     - one for each row of the group, tying its inputs
+
+All are LVT at drive x1 or x2, like the design's flops, so a spare fits a
+path of the core clock. A group is 15 gates and 2 ties, 132 sites in two
+rows (3.6 x 0.54 um, 1.92 um2).
+
+*Grid.* The standard-cell area is the core less the ring column, 182.8 um
+by 143.6 um. Points spaced p apart leave no place farther than p/sqrt(2)
+from a point, so 20 um of reach needs p of about 28 um in open rows. The
+placed logic is densest in the window engine, where a fix has the most
+candidates, so the grid is finer than that: 8 columns by 6 rows, a pitch of
+22.84 x 23.94 um. Of the 48 points, two lie inside the east LUT column's
+keep-out and are dropped. One lies in the LUT channel with no free place
+within 25 um and is dropped too; the other channel point moves 10.6 um to
+the channel's mouth. Six more move 1.3 to 4.1 um to clear a keep-out or a
+tap. That gives 45 groups of 17 cells: 675 spare gates and 90 ties, 765
+cells and 86.6 um2, 1.0% of the 64,746 other placed cells (1.2% with the
+ties). Other grids were measured on the global placement's flops with the
+same rules: 7 x 6 (26 um) left flops outside the channel 29.0 um from a
+group; 9 x 6 (47 groups) loses points to the LUT macros' keep-out and left
+them 19.8 um away, against 16.5 um for 8 x 6, though it reaches the channel
+within 19.9 um.
+
+*Where they may not go.* A group keeps 3 um clear of every macro keep-out and
+of the channel between the LUT columns, where the macros' pins and their
+hold buffers need the rows, and 6 um from the core edges, where the pins and
+their port buffers lie. The flow script finds each group's place by query
+after global placement and scan stitching: it searches the rows outward from
+the grid point for the nearest place that is clear of the keep-outs, the
+taps and the other groups.
+
+*Reach reached.* On the routed layout of release 1.1, every flop outside the
+LUT channel lies within 16.7 um of a group's centre. The 194 flops of the
+lanes in the channel lie up to 21.3 um away, from the groups at the
+channel's mouth and beside it, since no group may stand in the channel.
+
+*Connections.* Every input of a spare gate is tied low by the tie cell of its
+row, and every output is open. The flop's data is tied low and its clock
+pin is a sink of the core clock tree from the start, so that a metal-only
+change never adds a clock sink or touches the tree. The flop has no scan
+input and stays off the scan chains: the chains, their lengths (1,264 or
+1,265 flops) and the shift test stay as built whatever a fix uses, and a
+spare flop on a chain would only shift a tied constant. The cost is that a
+fix that takes a spare flop leaves that one flop unscanned, which a fix's
+own test plan must cover.
+
+*Held in place.* The groups are locked from the moment they are placed, and
+the gates and ties, with their tie nets, are kept from repair. The flop is
+left free of that mark, which the clock tree builder refuses on a sink, but
+it is locked like the rest and has no timed path to be repaired. The flow
+writes a report of every spare (group, instance, master, place, orientation)
+and the reach at each build; the final layout's copy is ``doc/spares.rpt``,
+and sign-off checks that the committed copy equals the rebuilt one. The
+floorplan check counts the groups, checks each one's cells, ties, open
+outputs and clock, and the reach, and rejects a layout with a group removed.
 
 Power, routing and clock tree
 -----------------------------
