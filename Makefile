@@ -181,6 +181,10 @@ $(FINAL)/inputs.sha: flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC) $(BUILD)/port_hol
 $(FINAL)/$(TOP).odb: $(FINAL)/inputs.sha
 	$(call run_stage,final,$(call place_and_route,flow/final.tcl))
 
+# The netlists and DEF come with the final database, so that a target that reads them (and a dry run
+# in a clean tree) knows how they are made.
+$(FINAL)/$(TOP).v $(FINAL)/$(TOP).def: $(FINAL)/$(TOP).odb ;
+
 # GDS
 # The router writes no layout, so the routed DEF is streamed by KLayout with the kit's cell layouts.
 # The kit has no layout for its memories, which stay empty cells.
@@ -418,7 +422,7 @@ signoff: all
 	  signoff run signoff/tau.toml $(SIGNOFF_FLAGS) --out build/signoff/tau || status=1; \
 	  signoff run signoff/tau-eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tau-eco || status=1; \
 	  echo "sign-off $$status" > $(SIGNOFF_STATUS)
-	@$(MAKE) --no-print-directory own-checks || echo "own checks 1" >> $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory own-checks || { mkdir -p build/signoff; echo "own checks 1" >> $(SIGNOFF_STATUS); }
 	@! grep -q ' 1$$' $(SIGNOFF_STATUS)
 
 # DRY RUN
