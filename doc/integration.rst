@@ -102,12 +102,12 @@ alternating, each net every 12.288 um. The top must feed them from M8 straps
 of each net that are at most 30 um apart over the block, with the outermost
 of each net within 15 um of the north and south core edges, and at least
 0.9 um wide where they cross. Fed only at those crossings, the block's own
-static drop is 1.86% at VDD and 1.56% at VSS (sign-off of the closure
-review), at the workload's 66.8 mW. That is 62% of the 3% limit, so the
-top's grid and bumps may add at most 1.14 points. The derivation, with the
-drop at other pitches, is in the specification (section "Power, routing and
-clock tree"). The power assumes 1.5 mW on each LUT macro and 1.0 mW on each
-ring macro, and the worst drop is at a ring macro's supply pin.
+static drop is 1.85% VDD, 1.56% VSS (sign-off of release 1.1), at the workload's 66.5 mW.
+That leaves the top's grid and bumps 1.15 points of the 3% limit. The
+derivation, with the drop at other pitches, is in the specification (section
+"Power, routing and clock tree"). The power assumes 1.5 mW on each LUT macro
+and 1.0 mW on each ring macro, and the worst drop is at a ring macro's supply
+pin.
 
 Clocks
 ------
@@ -129,32 +129,42 @@ budgets. The late change keeps the clock tree of the base revision unchanged.
      - SS
      - FF
    * - ``clk`` mean arrival at registers
-     - 327.3 ps
-     - 189.9 ps
+     - 326.4 ps
+     - 189.5 ps
    * - ``clk`` insertion delay, latest sink
-     - 337.0 ps
+     - 344.5 ps
      -
    * - ``clk`` skew over every sink
-     - 35.8 ps
+     - 41.8 ps
      -
    * - port registers, farthest from the mean
-     - 7.0 ps
+     - 8.9 ps
      -
    * - ``reg_clk`` mean arrival
-     - 336.9 ps
+     - 337.2 ps
      -
 
-These figures come from ``make check-clock`` on the layout of the closure
-review's sign-off. The macro clock pins are tapped 15 to 24 ps ahead of the
-flops that drive them, for hold at their inputs.
+These figures come from ``make check-clock`` in the clean-clone run of
+release 1.1. The 45 spare flops are sinks of the core tree and are counted
+in them. The macro clock pins are tapped 14 to 25 ps ahead of the flops that
+drive them, for hold at their inputs.
 
 Hold margin at the ports
 ------------------------
 
 The hold slack at each port group, against the budgets' minimum delays in the
 functional SDC, is the margin that the block leaves to a top that times it
-with its views. Figures are the worst of each group from the sign-off of the
-closure review, base revision.
+with its views. Every input port's paths keep at least 15 ps at FF in the
+block's own sign-off, for the 4 to 6 ps by which flat timing at a top can
+read a block's hold worse than the block alone. Figures are the worst of each
+group in the base revision's sign-off of release 1.1, function mode, read
+from its table of endpoint slacks by ``scripts/port_hold_groups.sh``; the
+scan port figures are from shift mode. That table holds the worst path into
+each endpoint, so a port path that is not the worst into its register does
+not show there; the flow's final stage measures every input port's paths
+on its own extraction (``build/flow/final/ports.rpt``), and reads 18.8 ps at
+worst (``reg_addr[10]``, ``reg_wdata[29]``). Capture mode gives the same
+input figures as function mode.
 
 .. list-table::
    :header-rows: 1
@@ -163,25 +173,39 @@ closure review, base revision.
      - hold slack, FF
      - hold slack, SS
    * - ``reg_addr``, ``reg_wdata``, ``reg_write``, ``reg_req``
-     - +7.2 ps (``reg_wdata[30]``)
-     - +39.3 ps
+     - +17.3 ps (``reg_wdata[29]``)
+     - +56.3 ps
    * - ``tower_data``, ``tower_valid``, ``tower_first``
-     - +16.3 ps (``tower_data[35]``)
-     - +61.8 ps
+     - +20.2 ps (``tower_data[337]``)
+     - +69.8 ps
+   * - ``scan_in`` (shift mode)
+     - +19.1 ps (``scan_in[7]``)
+     - +60.4 ps
    * - ``tau_data``, ``tau_valid``, ``tau_first``, ``tau_error``
-     - +41.0 ps (``tau_data[60]``)
-     - +75.0 ps
+     - +47.1 ps (``tau_data[45]``)
+     - +81.7 ps
    * - ``reg_ack``, ``reg_rdata``
-     - +79.0 ps (``reg_rdata[26]``)
-     - +149.6 ps
+     - +75.0 ps (``reg_rdata[16]``)
+     - +142.3 ps
+   * - ``scan_out`` (shift mode)
+     - +69.2 ps (``scan_out[11]``)
+     - +109.1 ps
 
-In the late change the tau outputs leave +56.1 ps at FF and +103.5 ps at SS
-(``tau_data[122]``), against its own budgets, and the other groups are as
-above (sign-off of the closure review, late change).
+In the late change the tau outputs leave +64.3 ps at FF (``tau_data[122]``) and +112.7 ps at SS against its own budgets,
+and the other groups are as above (sign-off of release 1.1, late change).
 
 Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
 block alone, so a top that times the block flat should expect its port hold
 margins to shrink by about that much.
+
+Spare cells
+-----------
+
+The base carries 45 groups of spare gates for changes in the metal layers
+alone (``doc/spares.rpt`` lists each cell with its place). Their inputs are
+tied low by tie cells of their group and their outputs are open; the spare
+flops are sinks of the core clock tree. They are part of both revisions'
+netlists and layouts, and they add no port.
 
 Scan
 ----
@@ -190,7 +214,8 @@ There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,264 or
 1,265 cells. Chain 0 starts with the 94 flops of the register clock domain,
 then a lockup latch, then core flops. Chains 0 to 2 invert from input to
 output, because ASAP7's scan flop has only an inverted output. The four reset
-synchroniser flops with an asynchronous clear are not on any chain. The two
+synchroniser flops with an asynchronous clear and the 45 spare flops are
+not on any chain. The two
 flops behind each of them are scanned. Each ``scan_out`` is gated by
 ``scan_en``, so it is 0 in function mode. Shift runs at 10 ns with
 ``test_mode`` and ``scan_en`` at 1. The late change moves no flop, so its
@@ -218,18 +243,19 @@ with its own functional constraints. Only the tau bus differs.
      - 357 ps
      - 428 ps
    * - standard cells (taps and fill left out)
-     - 64,136
-     - 64,242
+     - 65,511
+     - 65,576
    * - cells added, resized, moved
      -
-     - 106 added, 5 resized, 131 moved (0.38% of cells, limit 3%)
+     - 65 added, 76 resized, 131 moved of 65,576 (0.41%)
    * - clock tree, macros, flops, other pins
      -
      - unchanged (sign-off ``frozen``)
 
 The 131 output buffers (``output4974`` to ``output5104``) move under their
 new pins, and repair adds buffers on the longer nets between them and the
-sorter's output flops.
+sorter's output flops. The list of those buffers that sign-off lets move is
+generated from the base layout (``signoff/tau-eco.frozen.toml``).
 
 Estimates
 ---------

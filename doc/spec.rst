@@ -652,7 +652,10 @@ the same core.
 
 The routed design then fills 52.0% of the core (51.9% on the layout of
 commit 510e3bf, after the second review's fixes), and the core's aspect
-ratio is 1.396. The ring column is 129.6 um tall and fits the core's height. A
+ratio is 1.396. Release 1.1 adds 765 spare cells (86.6 um2, section "Spare
+cells") and 595 input port hold buffers: 65,511 placed standard cells, of
+which 765 are spares, fill 52.3% of the same core, 0.3 points of it the
+spares, and the die stays 29,561.2 um2. The ring column is 129.6 um tall and fits the core's height. A
 column of two LUT macros is 84 um tall, which leaves the north-east free for
 the sorter and the output bank.
 
@@ -802,7 +805,8 @@ The worst point is always a ring macro's supply pin. We require M8 straps of
 each net at most 30 um apart over the block, with the outermost of each net
 within 15 um of the north and south core edges. The block's own drop is then
 at most 1.86%, which leaves 1.14 points (38% of the limit) for the top's grid
-and bumps. An end gap of 20 um instead of 15 raised the drop to 1.94%, so
+and bumps. On the layout of release 1.1 sign-off reads 1.85% VDD and 1.56% VSS at
+66.5 mW (runs record "Release 1.1"). An end gap of 20 um instead of 15 raised the drop to 1.94%, so
 the end rule matters as much as the pitch. Sign-off feeds both revisions
 only at the crossings of the worse alignment above.
 

@@ -149,6 +149,48 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,570 and 10,578 um2, 51.9%
      - ``08-release-1.0.rst``
+   * - spare cells, first sign-off of both revisions (working tree on
+       50fda4a)
+     - 50fda4a
+     - stopped: gate-level simulation could not read a netlist with a tie
+       net named like its tie cell
+     -
+     -
+     -
+     -
+     -
+     - 10,692.7 um2, 65,496 cells
+     - ``09-release-1.1.rst``
+   * - spare cells and port hold before routing, base revision, ``--record``
+     - 5377ce3
+     - SIGNOFF PASS
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off, shift mode); inputs from +11.5
+     - 0
+     - 0
+     - 10,692.7 um2, 65,496 cells, 52.3%
+     - ``09-release-1.1.rst``
+   * - the same, late change, ``--record``
+     - 5377ce3
+     - SIGNOFF PASS
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 10,704.0 um2, 65,561 cells
+     - ``09-release-1.1.rst``
+   * - release 1.1, clean clone, both revisions
+     - d0ca284
+     - SIGNOFF PASS, both, release bars
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off); inputs from +17.3
+     - 0
+     - 0
+     - 10,693.8 and 10,705.0 um2, 52.3%
+     - ``09-release-1.1.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
