@@ -75,7 +75,9 @@ of the build that the closure review signed off. The two GDS files differ
 only in their timestamps: KLayout's layout comparison finds their geometry
 equal.
 
-The tag ``v1.0`` is on the commit that records this release. It differs from
+A tag ``v1.0`` was set on the commit that records this release, c667ab7; tags
+do not travel with the repository as handed on, so the README's releases
+table names both commits instead. Commit c667ab7 differs from
 commit 6bae0f8, on which the clean clone ran, only in documents (the README,
 the run records and the integration notes).
 
