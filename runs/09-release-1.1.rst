@@ -212,7 +212,8 @@ CI's first run of it, from a clean clone of commit ccf3956, failed: in a
 clean tree the own checks' target stopped for want of a rule for the final
 netlist, and the status line wrote into a folder that did not exist. Commit
 7809e3f names the final netlists and DEF as products of the final database
-and makes the folder; the release run was started again on the fixed commit.
+and makes the folder. A release run started on commit ccf3956 was stopped
+in its build, and the release run was started again on the fixed commit.
 
 Tags
 ----

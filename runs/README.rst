@@ -181,6 +181,28 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,704.0 um2, 65,561 cells
      - ``09-release-1.1.rst``
+   * - CI, clean clone
+     - ccf3956
+     - FAIL: ``make check-dry-run`` found the dry run stopping in a clean
+       tree (fixed in 7809e3f); a release run started on the same commit
+       was stopped in its build
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``09-release-1.1.rst``
+   * - CI, clean clone
+     - d0ca284
+     - CI PASS (1,462 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``09-release-1.1.rst``
    * - release 1.1, clean clone, both revisions
      - d0ca284
      - SIGNOFF PASS, both, release bars
