@@ -23,7 +23,8 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) -nospecify --timescale 1ns/1ps $(4)
 
 # EQUIVALENCE
-# $(1) run folder, $(2) netlist without scan outputs, $(3) synthesis stages (hints), $(4) Liberty files.
+# $(1) run folder, $(2) netlist without scan outputs, $(3) synthesis stages (hints), $(4) Liberty files,
+# $(5) the RTL's file list, RTL_LIST if not given.
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with its
 # inputs one level below. The RTL ties the scan outputs low, so they come off the reference, and the
 # scan enable is held low. Two asynchronous clocks need control_rule off, which leaves glitches on
@@ -33,7 +34,7 @@ define prove_equivalence
 	@cp $(2) $(1)/in/net.v
 	@cp -r $(3) $(1)/in/stages
 	@$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(4)) --remove-port scan_out \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v -f $(RTL_LIST) > $(1)/ref.log 2>&1
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v -f $(or $(5),$(RTL_LIST)) > $(1)/ref.log 2>&1
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
