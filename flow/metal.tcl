@@ -300,6 +300,7 @@ use_spare $nand_run "stray_q next state: NAND of the core reset release and vali
 use_spare $nand_word "stray_q next state: NAND of !first and !running"
 use_spare $nor_stray "stray_q next state: reset release, valid, !first and !running"
 use_spare $flop "stray_q, the stray word of the cycle before (QN)"
+set register_map [list [$flop getName] u_rx.stray_q]
 use_spare $andor_stray "!running && !stray_q into the framing error's stray term"
 if {[[$flop findITerm CLK] getNet] eq "NULL" || [[[$flop findITerm CLK] getNet] getSigType] ne "CLOCK"} {
   error "spare flop [$flop getName] has no clock"
@@ -351,6 +352,11 @@ foreach entry $usage {
   lassign $entry name master purpose
   puts $out [format "%s %s %s %s" $name $master $taken($name) $purpose]
 }
+close $out
+# The spare flop keeps its name in the layout. The equivalence proof pairs it with the RTL's register
+# by this map.
+set out [open $metal_dir/register_map.txt w]
+puts $out $register_map
 close $out
 puts "metal: [llength $usage] spare cells used, [llength $changed] nets change connections"
 

@@ -81,3 +81,23 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {slow typical fast} { write_spef $metal_dir/${design_top}_$corner.spef }
 read_built_constraints $metal_dir/${design_top}_CORNER.spef
 report_stage_timing $metal_dir
+
+# PATCH PATHS
+# The worst setup at SS and hold at FF of the paths through each used spare's output.
+set out [open $metal_dir/patch_timing.rpt w]
+puts $out "# Worst slack through each used spare, function mode, extracted wires (ps)"
+puts $out [format "%-20s %-22s %10s %10s" spare pin "setup SS" "hold FF"]
+foreach name [lsort [dict keys $used]] {
+  foreach term [[$block findInst $name] getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    set pin [get_pins $name/[[$term getMTerm] getName]]
+    set slacks {}
+    foreach {delay scene} {max slow min fast} {
+      set paths [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1]
+      if {![llength $paths]} { error "no timed path through [get_full_name $pin]" }
+      lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    puts $out [format "%-20s %-22s %10.1f %10.1f" $name [get_full_name $pin] {*}$slacks]
+  }
+}
+close $out

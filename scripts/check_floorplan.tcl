@@ -437,6 +437,17 @@ set spare_groups_expected 45            ;# an 8 x 6 grid less two points in the 
 set spare_coverage_limit 20.0           ;# um from a flop outside the LUT channel to the nearest group centre
 set spare_expected [dict create tie0 $spare_tie tie1 $spare_tie]
 foreach {suffix name} $spare_cells { dict set spare_expected $suffix $name }
+# A metal revision names the spares that it uses, from its spare report. Those drive logic and are
+# no longer tied, and every other spare must still be.
+set spare_used {}
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+  set report [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [read $report] "\n"] {
+    if {[lindex $line 0] eq "cell" && [lindex $line 7] eq "used:"} { lappend spare_used [lindex $line 2] }
+  }
+  close $report
+  if {![llength $spare_used]} { fail "spares: $::env(CHECK_SPARES_USED) names no used spare" }
+}
 set spare_members {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(r\d+c\d+)_(\w+)$} [$inst getName] -> group suffix]} { dict set spare_members $group $suffix $inst }
@@ -454,6 +465,19 @@ dict for {group members} $spare_members {
     lassign [box_um $inst] llx lly urx ury
     lappend xs $llx $urx
     lappend ys $lly $ury
+    if {[$inst getName] in $spare_used} {
+      set drives 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set drives 1 }
+      }
+      if {!$drives} { fail "spares: [$inst getName] is listed as used but drives nothing" }
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && ([$clock getNet] eq "NULL" || [clock_port [$clock getNet]] ne $spare_clock_port)} {
+        fail "spares: [$inst getName] is not clocked from $spare_clock_port"
+      }
+      continue
+    }
     foreach term [$inst getITerms] {
       set mterm [$term getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -517,8 +541,8 @@ foreach inst [$block getInsts] {
     if {$nearest > $spare_coverage_limit} { fail [format "spares: [$inst getName] lies %.1f um from the nearest group" $nearest] }
   }
 }
-puts [format "spares: %d groups of %d cells, farthest flop %.1f um from a group, %.1f um outside the LUT channel" \
-  $spare_group_count [dict size $spare_expected] $spare_farthest $spare_farthest_outside]
+puts [format "spares: %d groups of %d cells, %d used, farthest flop %.1f um from a group, %.1f um outside the LUT channel" \
+  $spare_group_count [dict size $spare_expected] [llength $spare_used] $spare_farthest $spare_farthest_outside]
 
 puts [format "check_floorplan: %s, utilisation %.3f, aspect %.3f, M7 reserved %.3f, chains %s (spread %.3f), %d spare groups, %d faults" \
   [expr {[llength $failures] ? "FAIL" : "pass"}] $utilisation $aspect $share $lengths $spread $spare_group_count [llength $failures]]

@@ -31,7 +31,7 @@ dry_run() {
 
 dry_run check-flow-cases || { echo "check_dry_run: FAIL, make -n check-flow-cases runs commands"; exit 1; }
 dry_run signoff RELEASE=1 || { echo "check_dry_run: FAIL, make -n signoff runs commands"; exit 1; }
-grep -q 'signoff run signoff/tau.toml --release' "$scratch/dry.log" || { echo "check_dry_run: FAIL, the sign-off command is not printed"; exit 1; }
+grep -q 'signoff run signoff/$config.toml --release' "$scratch/dry.log" || { echo "check_dry_run: FAIL, the sign-off command is not printed"; exit 1; }
 echo "check_dry_run: pass, make -n signoff printed $(grep -c . "$scratch/dry.log") lines and ran nothing"
 
 status=0

@@ -8,7 +8,7 @@ sim_list() { { cat "$DFT/cells/cells.f"; printf '%s\n' $SIM_MACROS "$1" "$2"; } 
 
 # NETLIST COPY
 # The flow may write a new netlist meanwhile, so the run takes its own copy.
-scan_dir=$DFT/scan
+scan_dir=${DFT_OUT:-$DFT}/scan
 netlist=$scan_dir/$TOP.v
 mkdir -p "$scan_dir"
 cp "$FINAL/$TOP.v" "$netlist"

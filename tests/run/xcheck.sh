@@ -8,7 +8,7 @@ sim_list() { { cat "$DFT/cells/cells.f"; printf '%s\n' $SIM_MACROS "$1" "$2"; } 
 
 # NETLIST COPIES
 # The flow may write new netlists meanwhile, so the run takes its own copies.
-xcheck_dir=$DFT/xcheck
+xcheck_dir=${DFT_OUT:-$DFT}/xcheck
 mkdir -p "$xcheck_dir"
 cp "$BUILD/synth/$TOP.v" "$xcheck_dir/synth.v"
 cp "$FINAL/$TOP.v" "$xcheck_dir/final.v"
@@ -18,7 +18,7 @@ cp "$FINAL/$TOP.v" "$xcheck_dir/final.v"
 status=0
 for stage in synth final; do
   log=$xcheck_dir/$stage.log
-  sim_list "$xcheck_dir/$stage.v" tb/xcheck_tb.sv "$xcheck_dir/$stage.f"
+  sim_list "$xcheck_dir/$stage.v" "${XCHECK_TB:-tb/xcheck_tb.sv}" "$xcheck_dir/$stage.f"
   simulate_netlist "$xcheck_dir/$stage.f" xcheck_tb 1 > "$log" 2>&1 || status=1
   echo "== $stage netlist"
   sed -n '/^before reset/,/^register read/p' "$log"
