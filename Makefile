@@ -485,9 +485,18 @@ $(foreach rev,$(METAL_REVISIONS),$(eval $(call metal_stages,$(rev),$(metal_paren
 
 metal: metal-synth $(foreach rev,$(METAL_REVISIONS),metal-$(rev))
 
+# A close-up of the base revision's patch sites with the rerouted nets alone, copied to doc/ by hand.
+METAL_PICTURE_AREA := 128 30 183 100
+.PHONY: metal-picture
+metal-picture: $(METAL)/base/$(TOP).odb flow/picture_metal.tcl
+	PICTURE_DEF=$(METAL)/base/$(TOP).def PICTURE_NETS=$(METAL)/base/changed_nets.txt \
+	  PICTURE_AREA="$(METAL_PICTURE_AREA)" PICTURE=$(METAL)/base/patch.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture_metal.tcl > $(METAL)/base/picture.log 2>&1
+
 # OWN CHECKS OF THE METAL REVISIONS
-# Each revision's own netlist is proved equal to the patched RTL, and must fail against the released
-# RTL on the changed registers alone. Its twelve chains are shifted, and it is run from unknown state
+# Each revision's own netlist is proved equal to the patched RTL, through the patched RTL's synthesis.
+# Against the released RTL it must be found not equivalent, and the cells that differ from its parent
+# may reach the changed registers alone. Its twelve chains are shifted, and it is run from unknown state
 # through both resets with the patched four-state bench, which expects the new ID. The floorplan check
 # knows the spares that each revision uses.
 metal_run_check = TOP=$(TOP) BUILD=$(METAL) FINAL=$(METAL)/$(1) CHECK_DIR=$(METAL)/check DFT=$(DFT) \
@@ -499,7 +508,7 @@ metal_run_check = TOP=$(TOP) BUILD=$(METAL) FINAL=$(METAL)/$(1) CHECK_DIR=$(META
 check-metal: $(foreach rev,$(METAL_REVISIONS),$(METAL)/$(rev)/$(TOP).odb)
 	@$(call metal_run_check,base) tests/run/check_metal.sh
 
-# $(1) revision
+# $(1) revision, $(2) its parent's folder
 define metal_checks
 metal-scan-sim-$(1): $(METAL)/$(1)/$(TOP).odb $(DFT)/cells/cells.f scripts/scan_chains.tcl scripts/netlist.tcl tb/scan_shift_tb.sv
 	@$$(call metal_run_check,$(1)) tests/run/scan_sim.sh
@@ -509,18 +518,30 @@ metal-xcheck-$(1): $(METAL)/synth/$(TOP).v $(METAL)/$(1)/$(TOP).odb $(DFT)/cells
 
 metal-equiv-$(1): $(METAL)/$(1)/netlist/verdict.txt
 
-$(METAL)/$(1)/netlist/verdict.txt: $(METAL)/$(1)/$(TOP).odb $(METAL)/synth/$(TOP).v flow/write_netlist.tcl
+$(METAL)/$(1)/netlist/verdict.txt: $(METAL)/$(1)/$(TOP).odb $(METAL)/synth/verdict.txt flow/write_netlist.tcl \
+  scripts/equiv_differences.py scripts/metal_cones.py
 	@mkdir -p $(METAL)/$(1)/netlist
 	@NETLIST_STAGE=../metal/$(1) NETLIST_DIR=$(METAL)/$(1)/netlist NETLIST_REGISTER_MAP=$(METAL)/$(1)/register_map.txt \
 	  $$(call place_and_route,flow/write_netlist.tcl) > $(METAL)/$(1)/netlist/netlist.log 2>&1
-	$$(call prove_equivalence,$(abspath $(METAL))/$(1)/equiv,$(METAL)/$(1)/netlist/$(TOP)_no_scan_out.v,$(METAL)/synth/stages,$$(LIBERTY_FILES),$(METAL_RTL_LIST))
-	@grep -h Verdict $(abspath $(METAL))/$(1)/equiv/run.out > $$@
-	@echo "== metal $(1) against the released RTL, which must fail on the changed registers alone"
+	@echo "== metal $(1) against the patched RTL's synthesis"
+	$$(call prove_netlists,$(abspath $(METAL))/$(1)/equiv,$(METAL)/synth/$(TOP).v,$(METAL)/$(1)/netlist/$(TOP).v,$$(LIBERTY_FILES))
+	@{ cat $(METAL)/synth/verdict.txt; grep -h Verdict $(abspath $(METAL))/$(1)/equiv/run.out; } > $$@.new
+	@echo "== metal $(1) against the released RTL, which must fail"
 	-$$(call prove_equivalence,$(abspath $(METAL))/$(1)/equiv_released,$(METAL)/$(1)/netlist/$(TOP)_no_scan_out.v,$(BUILD)/synth/stages,$$(LIBERTY_FILES),rtl/files.f)
-	@$(PYTHON_EXE) scripts/equiv_differences.py --report $(abspath $(METAL))/$(1)/equiv_released/report.json \
-	  --expect 'u_rx.framing_error' --expect 'u_config.read_data_q[8]' --expect 'u_rx.stray_q' --new 'u_rx.stray_q' >> $$@
+	$(PYTHON_EXE) scripts/equiv_differences.py --report $(abspath $(METAL))/$(1)/equiv_released/report.json >> $$@.new
+	$(PYTHON_EXE) scripts/metal_cones.py --parent $(2)/$(TOP).v --revision $(METAL)/$(1)/$(TOP).v \
+	  --register u_rx.framing_error --register u_rx.stray_q --register 'u_config.read_data_q[8]' \
+	  --map $(METAL)/$(1)/register_map.txt >> $$@.new
+	@mv $$@.new $$@
+	@cat $$@
 endef
-$(foreach rev,$(METAL_REVISIONS),$(eval $(call metal_checks,$(rev))))
+# The patched RTL is proved equal to its own synthesis once. Each revision's netlist is then proved
+# equal to that synthesis, cell by cell, with the used spare flop under its register's name.
+$(METAL)/synth/verdict.txt: $(METAL)/synth/$(TOP).v
+	$(call prove_equivalence,$(abspath $(METAL))/synth/equiv,$(METAL)/synth/$(TOP).v,$(METAL)/synth/stages,$(LIBERTY_FILES),$(METAL_RTL_LIST),keep)
+	@grep -h Verdict $(abspath $(METAL))/synth/equiv/run.out > $@
+
+$(foreach rev,$(METAL_REVISIONS),$(eval $(call metal_checks,$(rev),$(metal_parent_$(rev)))))
 
 metal-checks: check-metal $(foreach rev,$(METAL_REVISIONS),metal-equiv-$(rev) metal-scan-sim-$(rev) metal-xcheck-$(rev))
 
