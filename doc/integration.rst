@@ -3,8 +3,11 @@ Integration notes
 
 These notes are for the chip team that places ``tau`` in the processor top.
 They cover both revisions of the block: the base layout, and the late change
-that moves the tau bus to the north edge. The ports, registers and handshake
-are in the interface notes, and the function in the specification.
+that moves the tau bus to the north edge. Each comes in two metal revisions:
+metal revision 0 as released in 1.1, and metal revision 1 of release 1.2,
+which changes two points of function in the metal layers alone (section
+"Metal revision 1" below). The ports, registers and handshake are in the
+interface notes, and the function in the specification.
 
 Hand-off views
 --------------
@@ -256,6 +259,59 @@ The 131 output buffers (``output4974`` to ``output5104``) move under their
 new pins, and repair adds buffers on the longer nets between them and the
 sorter's output flops. The list of those buffers that sign-off lets move is
 generated from the base layout (``signoff/tau-eco.frozen.toml``).
+
+Metal revision 1
+----------------
+
+Metal revision 1 is made on each routed layout of release 1.1 by one script
+(``flow/metal.tcl``), with every cell, the placement, the clock tree, the pins
+and the outline as released. The block's views for the top are those of its
+revision, and the top needs no change but the new masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - metal revision 0 (release 1.1)
+     - metal revision 1 (release 1.2)
+   * - base revision
+     - ``build/flow/final/``
+     - ``build/metal/base/``
+   * - late change
+     - ``build/eco/``
+     - ``build/metal/eco/``
+   * - ID register (``0x0000``)
+     - ``0x7A01_0003``
+     - ``0x7A01_0103``
+   * - framing error count
+     - one for each stray word
+     - one for each run of consecutive stray words
+   * - mask layers that differ from metal revision 0
+     -
+     - M1, V1, M2, V2, M3, V3, M4, V4 and M5
+   * - layers as in metal revision 0
+     -
+     - every base layer, V0, and V5 to V9, M6 to M9 and Pad
+   * - spare cells used
+     -
+     - 7 of 675 spare gates (``doc/spares-metal.rpt``,
+       ``doc/spares-eco-metal.rpt``)
+   * - nets routed again
+     -
+     - 16, all on M1 to M5
+
+Each revision has its own GDS, netlist, LEF, Liberty, SPEF and SDC, made
+by ``make metal`` in the revision's folder: ``tau_top.gds``, ``tau_top.def``,
+``tau_top.v``, ``tau_top_physical.v`` and the three SPEF files, and under
+``views/`` the LEF, the three timing models and the three mode SDC files. The
+pins are those of metal revision 0. The abstract's obstructions on M1 to M5
+follow the new routes, the timing models differ from metal revision 0 by at
+most 1.6 ps at SS and 0.7 ps at FF, and the mode SDC files may name another
+register port flop of the same arrival as the reference of the register
+port's budgets. These figures compare the views of the build of commit
+eca359e. The used spare flop is
+off the scan chains, so the chains are as in metal revision 0, and after a
+scan test ``rst_n`` must be applied before the framing error count is used.
 
 Estimates
 ---------

@@ -222,10 +222,11 @@ acknowledge in both cases. Writes to read-only registers are ignored.
      - access
      - reset value
    * - ``0x0000``
-     - ID and ``LANES``
-     - [31:16] ``0x7A01``, [7:0] ``LANES``
+     - ID, metal revision and ``LANES``
+     - [31:16] ``0x7A01``, [15:8] metal revision, [7:0] ``LANES``
      - read
-     - ``0x7A01_0003``
+     - ``0x7A01_0003`` in metal revision 0, ``0x7A01_0103`` in metal
+       revision 1
    * - ``0x0001``
      - seed threshold
      - [8:0]
@@ -272,6 +273,11 @@ acknowledge in both cases. Writes to read-only registers are ignored.
      - read
      -
 
+Software tells the metal revisions apart by ID bits [15:8] and should read
+the fields rather than compare the whole word. The framing error count counts
+each stray word in metal revision 0 and each run of stray words in metal
+revision 1 (specification, section "Framing errors").
+
 A write to ``0x1000 + 2k + 1`` commits the 64-bit entry ``{wdata, staging}``
 to entry ``k`` of every lane's LUT. The usual sequence is a write to
 ``0x1000 + 2k`` and then one to ``0x1000 + 2k + 1``. A readback returns bits
@@ -300,6 +306,10 @@ Requests that meet
        lane reads nothing, and completes within one event frame.
    * - counter clear and increment in the same cycle
      - The counter ends at the increment of that cycle, so no count is lost.
+   * - framing error count cleared during a stray run (metal revision 1)
+     - A clear does not end the run, so the later words of a run that began
+       before the clear add nothing. If the run's first word adds its one in
+       the clear's own cycle, the count ends at 1.
    * - threshold write while an event runs
      - The engine uses shadow copies loaded when the event's first scoring
        window enters the engine (about cycle 13). A write acknowledged before

@@ -44,8 +44,9 @@ Parameters
      - 3
      - calibration lanes, each with its own LUT macro (3 to 6 allowed)
    * - ID register
-     - ``0x7A01_00LL``
-     - block code ``0x7A01``, ``LL`` is ``LANES``
+     - ``0x7A01_RRLL``
+     - block code ``0x7A01``, ``RR`` the metal revision (``00`` in the layouts
+       of release 1.1, ``01`` in metal revision 1), ``LL`` is ``LANES``
 
 ``LANES`` is chosen to bring the placed standard-cell count nearest the
 planned 50,000. Every count came out above it, and three lanes gave the
@@ -446,8 +447,25 @@ voided and sends its two error words in cycles 170 and 171. B is accepted,
 because it comes 168 cycles after A, and gives its own words as normal. The
 framing error count rises by one and the event count by two.
 
-A word without ``tower_first`` while no event is in flight is a stray word.
-Each stray word adds one to the framing error count and is otherwise ignored.
+A word without ``tower_first`` is a stray word when it comes in cycle 156 or
+later of the last accepted event, or when no event has been accepted since
+the core reset. Stray words are otherwise ignored. How they count depends on
+the metal revision, which the ID register gives in bits [15:8]:
+
+* Metal revision 0 (the layouts of release 1.1): every stray word adds one
+  to the framing error count.
+* Metal revision 1: a stray word adds one only when the word sampled in the
+  cycle before was not a stray word, so a run of consecutive stray words
+  counts once. An idle cycle (``tower_valid`` low, whatever ``tower_first``
+  is), a word of an event and a core reset each end a run.
+
+A link that resynchronises can send long runs of valid words without
+``tower_first``, and a count per word then says nothing of how often the link
+failed. In revision 1 an event's own framing error and a run that starts
+right after its cycle 155 count separately. For example, event A sends its
+144 words and the link then sends words without ``tower_first`` in cycles 144
+to 200: cycle 144 adds one as A's error and cycles 156 to 200 add one more as
+a run, where revision 0 counts 46.
 
 The event count adds one for every accepted ``tower_first``.
 
@@ -492,7 +510,11 @@ after ``rst_n`` falls until the release has passed the synchronisers, words
 are ignored, ``tau_valid`` stays low and no register access is taken. Counting
 the first rising edge of ``clk`` that samples ``rst_n`` high as edge 1, a
 ``tower_first`` sampled at edge 5 or later is accepted and one sampled at
-edges 1 to 4 is ignored without an error count.
+edges 1 to 4 is ignored without an error count. Ignored words are not stray
+words. In metal revision 1 the flop that marks a stray run is a control flop
+and takes the reset with the others, so a stray word sampled at edge 5 or
+later after the release starts a new run. A register port reset leaves a run
+alone.
 
 A register port reset returns the port to idle with ``reg_ack`` low.
 Configuration is kept. An access that the core has already taken completes
@@ -601,6 +623,23 @@ followed by a lockup latch. Reset synchroniser flops are not scanned because
 no ASAP7 scan flop has an asynchronous reset. In test mode the synchronised
 resets are bypassed by the reset pins, and clock gates take ``scan_en`` on
 their test enable. No chain ends on a synchroniser's first stage.
+
+Metal revision 1 keeps the stray-run mark in a spare flop, which has no scan
+input, so the chains and the shift test stay as built. In shift and capture
+that flop loads the stray decode of the scanned port flops on every ``clk``
+pulse, or zero when ``rst_n`` is low in capture, so its state is unknown
+after a test session, and ``rst_n`` must be applied in function mode before
+the framing error count is used. With one capture pulse its output is
+unknown in every pattern that presents a stray word, which hides the faults
+of the flop, of its three-gate data cone and of the AND-OR gate that combines
+it with the stray decode, and makes the captured framing error flop unknown
+in those patterns. That loses 36 stuck-at faults, both values on each of the
+18 pins of the five spare cells and of the AND-OR gate's changed input, a
+count of pins rather than a fault simulation. The
+counter's own increment logic keeps its coverage, because the framing error
+flop is scanned. Patterns with two capture pulses reach the hidden faults. No
+pattern generation has been run on either revision, so no coverage figure is
+given.
 
 Floorplan
 ---------
@@ -754,6 +793,11 @@ and the reach at each build; the final layout's copy is ``doc/spares.rpt``,
 and sign-off checks that the committed copy equals the rebuilt one. The
 floorplan check counts the groups, checks each one's cells, ties, open
 outputs and clock, and the reach, and rejects a layout with a group removed.
+A metal revision lists the spares it uses, with what each now does, in its
+own spare report (``doc/spares-metal.rpt`` and ``doc/spares-eco-metal.rpt``).
+The floorplan check reads that list, expects each used spare to drive logic
+and every other spare to be as built, and rejects a layout whose spares do
+not match the list in either direction.
 
 Power, routing and clock tree
 -----------------------------
@@ -843,3 +887,63 @@ theirs.
 
 The ECO's netlist is proved equivalent to the unchanged RTL, and its layout
 is signed off with the same limits as the base revision.
+
+Metal revision 1
+----------------
+
+Release 1.2 changes two points of function on both layouts of release 1.1 in
+the metal and via layers alone: stray runs in the framing error count
+(section "Framing errors") and the metal revision in the ID register. Every
+cell, the placement, the clock tree and the pins stay as released, and so do
+M6, M7, V5 and V6, which carry the supply straps and the top's reserved
+tracks, with every layer above them. The released layouts stay in the
+hand-off as metal revision 0. The RTL stays frozen; the change is a patch
+(``eco/metal/revision1.patch``) that the build applies to copies of the RTL,
+the model and the benches.
+
+The gate change comes from the cones of the two changed registers, found by
+the registers' names, and takes seven spare cells from the nearest groups.
+One script (``flow/metal.tcl``) serves both layouts, and on both it chose the
+same cells.
+
+.. list-table:: Gate change
+   :header-rows: 1
+
+   * - register
+     - before
+     - after
+   * - ``u_rx.framing_error``
+     - reset release AND (stray OR the event's first fault), with the stray
+       term an AND-OR input on valid, not first and not running
+     - the stray term's third input is ``!running && !stray_q`` from a spare
+       ``AO22`` in place of ``!running``
+   * - ``u_rx.stray_q`` (new)
+     -
+     - the spare flop of group r3c5, whose data is reset release AND valid AND
+       not first AND not running, from two spare ``NAND2`` and a spare
+       ``NOR2``
+   * - ``u_config.read_data_q[8]``
+     - the inverter of the other read-data terms
+     - a spare ``NAND2`` of those terms and the complement of the ID register
+       select, made by a spare inverter from the select (the term that sets
+       bit 16 of the ID)
+
+The group r3c5 lies 10.4 um from the framing error logic and r1c5 3.2 um from
+the read data bit. The inverter that drove read data bit 8 is left in place
+with its output open. Its input is still on its net, so the spare report does
+not count it as free.
+
+Only the nets whose connections change are routed again, 16 on each layout,
+on M1 to M5 with vias V1 to V4. None of them may have had wiring on M6 or M7,
+so two signals come from other copies of the same net. The reset release is
+taken from the copy ``net6305`` of the reset buffer tree, since the copy at
+the framing error flop runs on M7, and the ID select's own complement, which
+runs on M6, is replaced by the spare inverter. Every other net is held as
+special wiring while the changed nets are routed, and its wiring in the
+revision's DEF is the parent's, unchanged.
+
+The revision's own netlist is proved equivalent to the patched RTL, and its
+layout is signed off with the limits of its parent. The frozen check compares
+each revision with its parent as rebuilt, and a manifest of each parent's
+base layers, written from the layouts released in 1.1, shows that the rebuilt
+parent has not drifted.
