@@ -183,7 +183,7 @@ $(FINAL)/$(TOP).odb: $(FINAL)/inputs.sha
 
 # The netlists and DEF come with the final database, so that a target that reads them (and a dry run
 # in a clean tree) knows how they are made.
-$(FINAL)/$(TOP).v $(FINAL)/$(TOP).def: $(FINAL)/$(TOP).odb ;
+$(FINAL)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/spares.rpt: $(FINAL)/$(TOP).odb ;
 
 # GDS
 # The router writes no layout, so the routed DEF is streamed by KLayout with the kit's cell layouts.
@@ -338,6 +338,8 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.sha
 	@echo "== eco"
 	@$(call place_and_route,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	@cat $(ECO)/eco.txt
+
+$(ECO)/$(TOP).v $(ECO)/$(TOP).def $(ECO)/spares.rpt: $(ECO)/$(TOP).odb ;
 
 eco-gds: $(ECO)/$(TOP).gds
 
