@@ -271,3 +271,129 @@ did not.
        the Makefile lists the steps.
      - the same make targets, each seen to pass and to reject its planted
        case
+
+Change of function in metal only
+--------------------------------
+
+Before the patch for metal revision 1 was written, a reviewer who had no part
+in it read the specification, the interface notes and the text of the
+change, and worked cases through them. The change held where the text
+decided the case. The findings are about text that was silent, ambiguous or
+out of date; each is now covered by a bench run of the patched bench on the
+patched RTL and on both metal revisions' netlists (sign-off ``bench`` and
+``gatesim``). The patched bench fails on the released RTL with 70 lines
+(``runs/10-release-1.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - case
+     - fix
+     - covered by
+   * - MR-1
+     - Strays right after an event's cycle 155. "No event in flight" was not
+       defined, and the reset section could be read as keeping an event in
+       flight until its output words in cycles 170 and 171.
+     - A stray word is one in cycle 156 or later of the last accepted event,
+       or before any event since the core reset.
+     - ``stray_events``: strays in 156, in 156 to 160 and in 157 to 400 each
+       count 1, and an event at 156 counts 0
+   * - MR-2
+     - Runs of one, two and 2,500 strays. The specification still counted
+       each word, and both revisions will be in use.
+     - "Framing errors" gives both rules and ties them to ID bits [15:8].
+     - ``stray_runs`` (3; the released RTL gives 2,503)
+   * - MR-3
+     - Words without ``tower_first`` from cycle 144 on into 156 and later.
+       The event's error and the run count separately, so one unbroken
+       link fault counts twice.
+     - Stated, with the example, in "Framing errors".
+     - ``stray_events``: four variants, each counting 2
+   * - MR-4
+     - Strays after a rejected ``tower_first`` (the next event at cycle 155
+       or 100, and the specification's own example).
+     - None needed: cycles count from the last accepted event.
+     - ``stray_rejected``: 2, 2, and 2 with two events; an event at 156
+       counts 0
+   * - MR-5
+     - A run across a core reset. The text did not say whether words ignored
+       during the reset are strays, nor how the new state resets.
+     - Ignored words are not strays; the run mark is a control flop, so the
+       first stray at release edge 5 or later starts a new run. Its reset
+       reaches the spare flop through its data gates.
+     - ``stray_reset``: six cases, among them strays at release edges 4 and
+       5 only (1) and a ``reg_rst_n`` pulse inside a run (1)
+   * - MR-6
+     - A counter clear in the middle of a run. The count reads 0 after the
+       clear while the run goes on, which software may not expect.
+     - A row in "Requests that meet" of the interface notes.
+     - ``stray_clear``, with the run's first increment placed 2 and 1
+       edges before, at and 1 edge after the clearing edge (0, 0, 1, 1)
+   * - MR-7
+     - Run boundaries: one idle cycle, ``tower_first`` without
+       ``tower_valid``, and a run ended by an accepted event.
+     - An idle cycle is one with ``tower_valid`` low, whatever
+       ``tower_first`` is.
+     - ``stray_runs`` and ``stray_events``
+   * - MR-8
+     - Shift and capture. The spare flop is off the chains, so its state is
+       unknown after a test session and it masks the stray term in
+       single-capture patterns.
+     - "DFT" states the reset needed after test and the 36 stuck-at faults
+       lost, counted by pin.
+     - ``make metal-scan-sim-base`` and ``-eco``: the twelve chains shift as
+       in revision 0. No gate-level run shifts random data and then checks a
+       stray run, and no pattern generation was run (open).
+   * - MR-9
+     - The ID in both revisions. The parameter table and the register row
+       gave ``0x7A01_0003`` only.
+     - ``0x7A01_RRLL`` in the parameters, and a register row with both
+       values; software reads the fields.
+     - ``id_register`` on the RTL and both netlists; the patched four-state
+       bench expects ``0x7A01_0103`` (``make metal-xcheck-base``, ``-eco``)
+   * - MR-10
+     - The spare-cell text and the floorplan check require every spare tied,
+       which revision 1 breaks.
+     - A revision lists its used spares in its spare report, and the check
+       reads that list.
+     - ``make check-metal``: each revision passes with its list, fails when
+       judged as revision 0, and revision 0 fails with the list
+
+The four findings of the plan's review on how the change is judged (design
+review of the architecture, section "Change of function in metal only"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - case
+     - fix
+     - covered by
+   * - DR-18
+     - A rebuilt parent that drifted from the layout released in 1.1 would
+       pass the frozen check.
+     - A manifest of each revision 0 layout's base layers, written by
+       ``scripts/base_manifest.py`` from the DEFs of a build of commit
+       d0ca284, committed and compared with the rebuilt parent.
+     - sign-off ``rebuilt`` in ``tau-metal`` and ``tau-eco-metal``
+   * - DR-19
+     - Included files add up, so a metal configuration that included its
+       parent's files would get a second frozen table.
+     - Each metal configuration includes the limits and the IR feed, and has
+       its own frozen table.
+     - both configurations validate, and sign-off ``ir`` runs with the feed
+   * - DR-20
+     - Four sign-offs one at a time take about four and a half hours.
+     - One metal sign-off's peak memory is measured, and the release run
+       starts first in a session.
+     - the measured peak in ``runs/10-release-1.2.rst``; the release run is
+       still to come (open)
+   * - DR-21
+     - The four-state bench expected the ID of revision 0, and own checks
+       read the base netlists by default.
+     - The bench's ID value is in the patch, and every own check of a metal
+       revision takes that revision's netlist or layout.
+     - ``make metal-checks``

@@ -213,6 +213,69 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,693.8 and 10,705.0 um2, 52.3%
      - ``09-release-1.1.rst``
+   * - release 1.1 layouts rebuilt from a clean clone of d0ca284, for the
+       manifests of the base layers
+     - d0ca284
+     - routed database and late change
+     -
+     -
+     -
+     -
+     -
+     - DEFs byte-identical to the working build's
+     - ``10-release-1.2.rst``
+   * - metal revision 1, base layout, frozen check only
+     - eca359e
+     - ``frozen`` and ``rebuilt`` PASS, 16 nets rerouted, 0 cells changed
+     - +19.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 10,693.8 um2, 52.3%
+     - ``10-release-1.2.rst``
+   * - direct equivalence proofs of the patched RTL against the base metal
+       revision (several settings)
+     - eca359e
+     - no answer (exit 2) after about 15 minutes each; the proof goes
+       through the patched synthesis instead
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10-release-1.2.rst``
+   * - sign-off ``tau-metal``, full, recorded
+     - d7854df
+     - SIGNOFF PASS
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off); inputs from +17.3
+     - 0
+     - 0
+     - 10,693.8 um2, 52.3%
+     - ``10-release-1.2.rst``
+   * - patched bench on the revision 0 netlist (sign-off ``gatesim``)
+     - d7854df
+     - FAIL, as it must: ID read ``7a010003``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10-release-1.2.rst``
+   * - sign-off ``tau-eco-metal``, full, recorded
+     - d7854df
+     - SIGNOFF PASS
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off); inputs from +17.3
+     - 0
+     - 0
+     - 10,705.0 um2, 52.3%
+     - ``10-release-1.2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final

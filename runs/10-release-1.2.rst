@@ -1,0 +1,275 @@
+Release 1.2: metal revision 1
+=============================
+
+Release 1.2 changes two points of function on both routed layouts of release
+1.1 in the metal and via layers alone: a run of stray words adds one to the
+framing error count, and ID bits [15:8] give the metal revision (the ID reads
+``0x7A01_0103``). The RTL stays frozen at commit c1ffa50 and the change is a
+patch (``eco/metal/revision1.patch``) that the build applies to copies of the
+RTL, the model and the benches. The layouts of release 1.1 stay in the
+hand-off as metal revision 0.
+
+Review and patch
+----------------
+
+A reviewer with no part in the patch worked the change's text through ten
+cases before the patch was written. The findings, the specification's fixes
+and the bench runs that cover them are in the design review (section "Change
+of function in metal only"). The patch adds the control flop ``stray_q`` to
+``tower_rx`` with the synchronous reset of the other control flops, gates the
+stray term of ``framing_error`` with ``!stray_q``, and sets ID bits [15:8] to
+``0x01``. Six directed bench runs join existing ones: ``stray_runs``,
+``stray_events``, ``stray_rejected``, ``stray_reset``, ``stray_clear`` and
+``id_register``.
+
+The patched bench and model were run on the released RTL with the simulator
+(70 failing lines), for example::
+
+  read 0000 returned 7a010003, expected 7a010103
+  runs of one, two and 2500 strays gave 2503 framing errors ... expected 3
+  words without tower_first in cycles 144 to 200 gave 46 ... expected 2
+  strays from before rst_n falls to after release edge 5 gave 101 ... expected 1
+  framing error count 300 after a run whose increment lands 0 edges after the clear, expected 1
+
+On the patched RTL the sign-off function checks passed with the bars of the
+released bench (``signoff run`` of ``tau-metal`` with ``--only
+design,bench,coverage,mutants``): 12 bench runs, lines 100% (459 of 459),
+branches 99.4% (159 of 160), mutants 30 of 30 and 18 of 20. The survivors are
+the released design's 93 and 108; no mutant of the draw fell in the new
+logic, and six hand-made mutants of it were each caught by the new runs.
+
+Gate change
+-----------
+
+``flow/metal.tcl`` finds the two changed registers' cones by the registers'
+names, checks that each has the structure the mapping assumes, and takes the
+nearest group with free cells of the needed kinds from the parent's spare
+report. The same script ran on both layouts and chose the same cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - use
+     - distance to the logic it joins (Manhattan, cell origins)
+   * - ``spare_r3c5_flop`` (``DFFHQNx1``)
+     - ``stray_q``, on clock leaf ``clknet_leaf_351_clk`` as built
+     - 14.6 um to ``u_rx.running_q`` through the AO22
+   * - ``spare_r3c5_nand0`` (``NAND2x1``)
+     - reset release NAND valid
+     - 13.5 um to the valid inverter's loads; the reset copy ``net6305``
+       has its nearest other load 26 um away
+   * - ``spare_r3c5_nand1`` (``NAND2x1``)
+     - not first NAND not running
+     - 9.8 to 14.6 um
+   * - ``spare_r3c5_nor0`` (``NOR2x1``)
+     - ``stray_q``'s next state
+     - within the group
+   * - ``spare_r3c5_ao22`` (``AO22x1``)
+     - ``!running && !stray_q`` into the stray term
+     - 14.1 um to the AO32 that forms the stray term
+   * - ``spare_r1c5_inv1`` (``INVx1``)
+     - complement of the ID register select
+     - 1.5 to 9.1 um
+   * - ``spare_r1c5_nand0`` (``NAND2x1``)
+     - read data bit 8
+     - 1.5 um to ``u_config.read_data_q[8]``
+
+The inverter ``_096900_`` that drove read data bit 8 stays in place with its
+output open and its input on its net; the spare report lists it as freed
+and not free. Seven of 675 spare gates are used, and 668 stay free.
+
+The first mapping took the reset release from the net at the framing error
+flop (``net1958``) and the ID select's complement from its existing inverter
+(``_053454_``). Both nets have wires on M6 or M7 (``net1958`` on M6, M7 and
+V5, V6; ``_053454_`` on M6 and V5), so routing them again would have changed
+the held layers. The script now refuses a changed net with wires on a held
+layer, takes the reset release from the copy of the reset buffer tree that
+has none and whose load lies nearest the group (``net6305``), and makes the
+select's complement with a spare inverter.
+
+Routing
+-------
+
+16 nets change connections on each layout: the seven spares' input and
+output nets, the four logic nets that gain a load, read data bit 8's data
+net, the three tie nets that lose a spare input, and ``net6305``. Only these
+lose their wires. ``flow/metal_route.tcl`` reads the edited DEF, copies every
+other net's wires and vias shape by shape into special wiring, and routes the
+16 nets on M2 to M5 (pins on M1): 14 s of detailed routing, no violation.
+``scripts/splice_nets.py`` takes the 16 nets' wiring into the edited DEF, so
+every other net keeps the parent's wiring exactly. The final stage read the
+result and found no routing violation and no antenna violation.
+
+The changed nets lie on M1, V1, M2, V2, M3, V3, M4, V4 and M5, before and
+after. Sign-off's frozen check on the base (``--only frozen,rebuilt``, commit
+eca359e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - base layers, placement, clock tree, pins, outline
+     - 0 changes each
+   * - V0, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
+     - 0 changes each
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 16 (goal: at most 16)
+
+The manifests of the base layers (``signoff/tau.base-layers.txt``,
+``signoff/tau-eco.base-layers.txt``) were written by
+``scripts/base_manifest.py`` from the DEFs of a build of commit d0ca284 in a
+clean clone (``make final eco``), the commit of release 1.1's clean-clone
+run. That build's base and late change DEFs were byte-identical to the
+working build's. The manifests hold 526,826 and 526,520 instances, fill and
+taps included, with a digest of every instance's master, place and
+orientation; sign-off compares them with the manifests of the rebuilt
+parents.
+
+Timing
+------
+
+The flow's own extraction, function mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup SS (ps)
+     - hold FF (ps)
+   * - base, revision 0
+     - +19.48
+     - +11.44
+   * - base, metal revision 1
+     - +19.48
+     - +11.45
+   * - late change, revision 0
+     - +19.37
+     - +11.42
+   * - late change, metal revision 1
+     - +19.37
+     - +11.43
+
+The worst path through a used spare has +194.2 ps of setup at SS (read data
+bit 8) and +24.7 ps of hold at FF (``stray_q``'s data), so no spare was needed
+as delay.
+
+Own checks
+----------
+
+The metal stages and checks ran on commit d7854df:
+
+* Equivalence (``make metal-equiv-base``, ``-eco``). The patched RTL against
+  its synthesis, and each revision's netlist against that synthesis, each
+  exit 0. Against the released RTL each revision was found not equivalent
+  (exit 1, 4,786 and 4,773 differing points), and the 9 instances that
+  differ from revision 0 reach ``u_rx.framing_error``, ``u_rx.stray_q`` and
+  ``u_config.read_data_q[8]`` alone. The direct proof of the patched RTL
+  against a revision's netlist gave no answer (``tools/README.rst``).
+* Floorplan with the used spares (``make check-metal``): both revisions pass,
+  each fails when judged as revision 0 (``FAIL spares:
+  spare_r1c5_nand0/A is not tied by its group`` and 20 more lines), and each
+  revision 0 layout fails with the used list (``FAIL spares: ... is listed
+  as used but drives nothing``).
+* Scan shift (``make metal-scan-sim-base``, ``-eco``): 12 of 12 chains pass
+  on each revision's netlist, 5,086 shift cycles.
+* Four-state run after reset with the patched bench (``make
+  metal-xcheck-base``, ``-eco``): no unknown output after the resets, and
+  the ID read ``7a010103`` from the patched synthesis and each revision's
+  netlist. The released bench on the base revision's netlists failed as it
+  must::
+
+    register read of 0x0000 returned 7a010103, expected 7a010003
+    XCHECK FAIL
+
+The patched bench was also run by sign-off's gate-level check on the base
+layout's revision 0 netlist (a copy of ``signoff/tau-metal.toml`` with the
+revision 0 DEF and GDS, ``--only gatesim``). Every run failed from every
+start, at the first ID read::
+
+  fail final/test=config,id_register: fails from seed1, seed2, seed3, ones: BENCH FAIL
+    [173.142 ns, clk edge 194] config,id_register: read 0000 returned 7a010003, expected 7a010103
+  SIGNOFF FAIL tau-metal (not signed off): 0 passed; failed: gatesim
+
+To see the stray runs fail at gate level too, the new runs were simulated on
+the same revision 0 netlist from a random two-state start, with the failure
+limit raised, and stopped after their first ten failures::
+
+  BENCH FAIL [173.142 ns, clk edge 194] ...: read 0000 returned 7a010003, expected 7a010103
+  BENCH FAIL [3023.142 ns, clk edge 3385] stray_runs: runs of one, two and 2500 strays gave
+    2503 framing errors and 0 events, expected 3 and 0
+  BENCH FAIL [3473.142 ns, clk edge 3889] stray_runs: five runs of three strays with one idle
+    cycle after each gave 15 framing errors and 0 events, expected 5 and 0
+  BENCH FAIL [3693.142 ns, clk edge 4136] stray_runs: two runs split by tower_first without
+    tower_valid gave 8 framing errors and 0 events, expected 2 and 0
+
+A first try from an all-unknown four-state start, outside sign-off's start
+states, reported ``reg_ack is x`` from the first access on and judged nothing
+else. It was not investigated; the design's four-state run after reset is
+the own check ``xcheck``, which passed on every netlist above.
+
+Sign-off
+--------
+
+Full runs without the release bars, with ``--record``, one at a time, on the
+layouts of commit d7854df:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS (ps)
+     - hold FF (ps)
+     - worst input port hold FF (ps)
+     - IR drop
+     - run time
+   * - ``tau-metal``
+     - SIGNOFF PASS, 30 passed
+     - +27.1 (1.1 base: +27.1)
+     - +7.3, shift mode (+7.3)
+     - +17.3, ``reg_wdata[29]`` (+17.3); ``scan_in`` +19.1
+     - 1.85% (1.85%)
+     - 51 minutes
+   * - ``tau-eco-metal``
+     - SIGNOFF PASS, 30 passed
+     - +27.1 (1.1 late change: +27.1)
+     - +7.3, shift mode (+7.3)
+     - +17.3, ``reg_wdata[29]``; ``scan_in`` +18.2
+     - 1.85% (1.85%)
+     - 44 minutes
+
+Both runs passed every check that applies, frozen and goals among them::
+
+  SIGNOFF PASS tau-metal: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS tau-eco-metal: 30 passed; not applicable: antenna, levels, faults, record
+
+Their frozen checks found 0 changes in the base layers, placement, clock
+tree, pins, outline and the 11 held layers, and 0 cells added, removed,
+resized or moved, with 16 nets rerouted against a goal of at most 16. The
+``rebuilt`` check compared the frozen table, the IR feed, the manifest of
+the parent's base layers and the revision's spare report with the build.
+The record check was not applicable, since these were the first recorded
+runs of the two configurations.
+
+Memory. A sampler read the machine's memory in use every 5 s during each run:
+the peak was 29.4 GB during ``tau-metal`` and 32.6 GB during
+``tau-eco-metal``, of 47 GB, with the own checks or a gate-level simulation
+beside them. Two sign-off runs would need about 60 GB, so the release run
+judges the four configurations one at a time, about three and a half hours
+of sign-off after the build.
+
+Not run
+-------
+
+* The release run, ``make signoff RELEASE=1`` from a clean clone with an
+  empty HOME. It has to start first in a session with nothing else on the
+  machine, and this session was spent on the change, so release 1.2 is not
+  signed off.
+* No pattern generation was run on either revision, so the test coverage
+  that the unscanned spare flop costs is a count of pins, not a figure.
+* No gate-level run shifts random data through the chains and then checks a
+  stray run (review finding MR-8).
