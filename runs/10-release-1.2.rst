@@ -91,11 +91,40 @@ select's complement with a spare inverter.
 Routing
 -------
 
-16 nets change connections on each layout: the seven spares' input and
-output nets, the four logic nets that gain a load, read data bit 8's data
-net, the three tie nets that lose a spare input, and ``net6305``. Only these
-lose their wires. ``flow/metal_route.tcl`` reads the edited DEF, copies every
-other net's wires and vias shape by shape into special wiring, and routes the
+16 nets change connections on each layout: six new nets between the spares
+and into the AO32, six logic nets that gain a spare's input (one of them
+also loses the AO32's), read data bit 8's data net, which changes driver,
+and the three tie nets that lose the used spares' inputs. Only these
+lose their wires. They are the same on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - change
+   * - ``_015134_`` (``running_q``'s QN)
+     - loses the AO32's third input, gains ``spare_r3c5_nand1/B`` and
+       ``spare_r3c5_ao22/A1``
+   * - ``_015136_`` (``tower_first_q``'s QN)
+     - gains ``spare_r3c5_nand1/A``
+   * - ``_029078_`` (valid)
+     - gains ``spare_r3c5_nand0/B``
+   * - ``net6305`` (reset release, a copy in the buffer tree)
+     - gains ``spare_r3c5_nand0/A``
+   * - ``_053453_`` (ID register select)
+     - gains ``spare_r1c5_inv1/A``
+   * - ``_053656_`` (read data bit 8's other terms)
+     - gains ``spare_r1c5_nand0/A``
+   * - ``_053657_`` (read data bit 8's data)
+     - driven by ``spare_r1c5_nand0`` in place of ``_096900_``
+   * - ``metal_stray_run_valid_n``, ``metal_stray_first_running_n``,
+       ``metal_stray_next``, ``metal_stray_q_n``, ``metal_stray_allowed``,
+       ``metal_id_select_n``
+     - new, between the spares and into the AO32
+   * - ``spare_r3c5_low0``, ``spare_r3c5_low1``, ``spare_r1c5_low0``
+     - the tie nets, which lose the used spares' inputs
+
+``flow/metal_route.tcl`` reads the edited DEF, copies every other net's wires and vias shape by shape into special wiring, and routes the
 16 nets on M2 to M5 (pins on M1): 14 s of detailed routing, no violation.
 ``scripts/splice_nets.py`` takes the 16 nets' wiring into the edited DEF, so
 every other net keeps the parent's wiring exactly. The final stage read the
@@ -261,6 +290,19 @@ the peak was 29.4 GB during ``tau-metal`` and 32.6 GB during
 beside them. Two sign-off runs would need about 60 GB, so the release run
 judges the four configurations one at a time, about three and a half hours
 of sign-off after the build.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 47d985d failed at once in ``make
+check-dry-run``: in a tree with no build, ``make -n signoff`` stopped on
+``build/flow/final/spares.rpt``, which the metal revision's gate change
+reads and which no rule named. The base and late change spare reports now
+come from their stages' databases by empty rules (commit a5f3ce3). On a
+clean clone of a5f3ce3 with an empty HOME, CI passed in 2,186 s, beside a
+sign-off run: both function runs (released and patched bench, with coverage
+and mutants), the flow through placement with equivalence, the early
+sign-off and the floorplan targets.
 
 Not run
 -------

@@ -276,6 +276,27 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,705.0 um2, 52.3%
      - ``10-release-1.2.rst``
+   * - CI, clean clone
+     - 47d985d
+     - FAIL: ``make check-dry-run`` stopped on the base spare report, which
+       no rule named (fixed in a5f3ce3)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10-release-1.2.rst``
+   * - CI, clean clone, empty HOME
+     - a5f3ce3
+     - CI PASS (2,186 s, beside a sign-off run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10-release-1.2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
