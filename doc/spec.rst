@@ -943,7 +943,7 @@ special wiring while the changed nets are routed, and its wiring in the
 revision's DEF is the parent's, unchanged.
 
 The revision's own netlist is proved equivalent to the patched RTL, and its
-layout is signed off with the limits of its parent. The frozen check compares
+layout is judged by sign-off with the limits of its parent. The frozen check compares
 each revision with its parent as rebuilt, and a manifest of each parent's
 base layers, written from the layouts released in 1.1, shows that the rebuilt
 parent has not drifted.
