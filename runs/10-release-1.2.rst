@@ -284,10 +284,24 @@ the parent's base layers and the revision's spare report with the build.
 The record check was not applicable, since these were the first recorded
 runs of the two configurations.
 
+The two revision 0 configurations were then recorded again on the released
+layouts (the layouts of release 1.1, rebuilt byte for byte), since 1.1 had
+recorded them on the layout of commit 5377ce3, before the routed port hold
+top-up::
+
+  SIGNOFF PASS tau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS tau-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The rows moved by 1.1 um2 of cell area (10,692.7 to 10,693.8 and 10,704 to
+10,705 um2) and 11 um of wire length on each, and the late change's changed
+share from 0.414881% to 0.414786%; the slacks, power and the other figures
+kept their values. ``runs/signoff.csv`` now holds all four configurations.
+
 Memory. A sampler read the machine's memory in use every 5 s during each run:
 the peak was 29.4 GB during ``tau-metal`` and 32.6 GB during
-``tau-eco-metal``, of 47 GB, with the own checks or a gate-level simulation
-beside them. Two sign-off runs would need about 60 GB, so the release run
+``tau-eco-metal``, with the own checks or a gate-level simulation beside
+them, and 27.3 and 25.5 GB during the records of ``tau`` and ``tau-eco``,
+with CI or a clean build beside them, of 47 GB. Two sign-off runs would need about 60 GB, so the release run
 judges the four configurations one at a time, about three and a half hours
 of sign-off after the build.
 
@@ -303,6 +317,16 @@ clean clone of a5f3ce3 with an empty HOME, CI passed in 2,186 s, beside a
 sign-off run: both function runs (released and patched bench, with coverage
 and mutants), the flow through placement with equivalence, the early
 sign-off and the floorplan targets.
+
+Clean build
+-----------
+
+``make all`` on a clean clone of commit dcfc1ac with an empty HOME rebuilt
+both layouts of release 1.1, the patched synthesis and both metal revisions
+with their views and generated sign-off inputs in 19 minutes on 8 threads,
+beside a sign-off run. Its DEFs, netlists, SPEF, Liberty, LEF, spare reports,
+frozen tables and manifests were byte-identical to the working build's; the
+GDS files differ only in the time stamp of their header.
 
 Not run
 -------

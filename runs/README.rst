@@ -297,6 +297,28 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      - ``10-release-1.2.rst``
+   * - sign-off ``tau`` and ``tau-eco``, full, recorded again on the
+       released layouts
+     - dcfc1ac
+     - SIGNOFF PASS, both
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 10,693.8 and 10,705.0 um2, 52.3%
+     - ``10-release-1.2.rst``
+   * - ``make all``, clean clone, empty HOME
+     - dcfc1ac
+     - both layouts, both metal revisions, views; byte-identical to the
+       working build but for GDS time stamps (19 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10-release-1.2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
