@@ -244,7 +244,8 @@ Sign-off
 --------
 
 Full runs without the release bars, with ``--record``, one at a time, on the
-layouts of commit d7854df:
+layouts of commit d7854df (every later commit builds the same layouts, as the
+clean build below shows):
 
 .. list-table::
    :header-rows: 1

@@ -299,7 +299,7 @@ fill, with the utilisation of cells, taps and macros over the core.
      - ``10-release-1.2.rst``
    * - sign-off ``tau`` and ``tau-eco``, full, recorded again on the
        released layouts
-     - dcfc1ac
+     - d7854df
      - SIGNOFF PASS, both
      - +27.1 (sign-off)
      - 0
