@@ -7,7 +7,8 @@ framing error count, and ID bits [15:8] give the metal revision (the ID reads
 ``0x7A01_0103``). The RTL stays frozen at commit c1ffa50 and the change is a
 patch (``eco/metal/revision1.patch``) that the build applies to copies of the
 RTL, the model and the benches. The layouts of release 1.1 stay in the
-hand-off as metal revision 0.
+hand-off as metal revision 0. The clean-clone release run of commit 6f26c99
+signed off all four configurations (section "Release run").
 
 Review and patch
 ----------------
@@ -329,13 +330,244 @@ beside a sign-off run. Its DEFs, netlists, SPEF, Liberty, LEF, spare reports,
 frozen tables and manifests were byte-identical to the working build's; the
 GDS files differ only in the time stamp of their header.
 
+Release run
+-----------
+
+The clean clone of commit 6f26c99 stood beside the lock folder, so the lock
+check compared the locked limits, and its ``build/`` started empty. The
+command ran with HOME set to an empty folder and the thread count pinned at
+the build's default of 8::
+
+  env HOME=<empty folder> make signoff RELEASE=1
+
+It started at 05:14:15 and ended at 09:23:20 UTC on 21 December 2026 with exit
+code 0, a wall time of 14,945 s (249 minutes) on 15 cores, with nothing else running on the
+machine. A sampler beside it read the memory in use (``free``, in MiB) once
+a minute, so a peak shorter than a minute may have been missed. The times
+below are those at which each part's first line appeared in the log, to
+within 10 s. The clone's base and late change DEFs are byte for byte those
+of the clean build of commit d0ca284 (release 1.1), and its metal revisions'
+DEFs and netlists and the synthesis netlist those of the working build on
+which the figures of the earlier sections were read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from (UTC)
+     - minutes
+     - peak memory in use (GiB, of 47)
+   * - build: synthesis to both layouts, both metal revisions, GDS, views
+       and sign-off inputs
+     - 05:14:15
+     - 15
+     - 2.1
+   * - sign-off ``tau``
+     - 05:29:28
+     - 54
+     - 24.4
+   * - sign-off ``tau-eco``
+     - 06:23:43
+     - 40
+     - 23.9
+   * - sign-off ``tau-metal``
+     - 07:03:47
+     - 47
+     - 27.1
+   * - sign-off ``tau-eco-metal``
+     - 07:50:52
+     - 50
+     - 27.0
+   * - own checks, metal revisions 0 and 1
+     - 08:40:27
+     - 43
+     - 2.5
+
+The peaks lie below those of the runs without the release bars (29.4 and
+32.6 GB for the metal revisions), which had lighter jobs beside them. With
+one configuration at a time, the machine kept about 20 GiB free throughout.
+
+All four configurations passed under the release bars, each with its record
+check within the limits of ``runs/signoff.csv``::
+
+  SIGNOFF PASS tau: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS tau-eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS tau-metal: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS tau-eco-metal: 31 passed; not applicable: antenna, levels, faults
+
+Each equivalence check of sign-off noted that it is not a full proof: 98 of
+46,370 compare points (revision 0) and 97 of 46,373 (metal revision 1), the
+split multiplier products of the lanes, rest on 20,000 random cycles. The
+project's own proofs in the same run (``eco-equiv``, ``metal-equiv-base``,
+``metal-equiv-eco``) are full proofs of the late change's netlist and of
+both metal revisions' netlists; the base revision 0's netlist has no own
+proof in this run.
+
+The project's own checks ran in the same command, in 43 minutes, and all
+passed; each planted case was rejected, as the lines ending in "as it must"
+show. Revision 0 (``check-targets``, ``scan-sim``, ``xcheck``,
+``check-eco``, ``eco-equiv``)::
+
+  check_clock final: pass, insertion 344.5, skew 41.8, mean SS 326.4 FF 189.5, port registers 8.9, 0 faults
+  check_vt: pass, 0 SLVT of 65511 standard cells, share 0.000, limit 0.25
+  check_m7: pass, 1035 of 3168 tracks used (0.327, limit 0.667), 1056 reserved, 7739 shapes, 0 faults
+  spares: 45 groups of 17 cells, 0 used, farthest flop 21.3 um from a group, 16.7 um outside the LUT channel
+  check_floorplan: pass, utilisation 0.523, aspect 1.396, M7 reserved 0.333, chains 1265 ... 1264 (spread 0.001), 45 spare groups, 0 faults
+  5086 shift cycles, 12 of 12 chains pass
+  register read of 0x0000 returned 7a010003, expected 7a010003
+  XCHECK PASS
+  check_floorplan rejects the base layout's tau bus as the late change's, as it must
+  Verdict: EQUIVALENT (exit 0)
+
+Metal revision 1 of each layout (``metal-checks``), base and late change::
+
+  spares: 45 groups of 17 cells, 7 used, farthest flop 21.3 um from a group, 16.7 um outside the LUT channel
+  check_floorplan: pass, ... 45 spare groups, 0 faults
+  check_floorplan rejects metal revision 1 as revision 0, as it must
+  check_floorplan rejects revision 0 with metal revision 1's used spares, as it must
+  Verdict: EQUIVALENT (exit 0)     (patched RTL against its synthesis)
+  Verdict: EQUIVALENT (exit 0)     (each revision's netlist against that synthesis)
+  EQUIV-DIFF PASS: not equivalent to the released RTL, 4773 differing points    (base; late change 4782)
+  METAL-CONES PASS: 9 changed instances reach ['u_config.read_data_q[8]', 'u_rx.framing_error', 'u_rx.stray_q'] alone
+  5086 shift cycles, 12 of 12 chains pass
+  register read of 0x0000 returned 7a010103, expected 7a010103
+  XCHECK PASS
+
+The count of differing points against the released RTL is the checker's
+list, which is not the same from run to run: the runs of commit d7854df gave
+4,786 and 4,773. The check asks only that the verdict be "not equivalent"
+and that the changed instances reach the three registers alone. The peak
+memory of the own checks was 2.5 GiB.
+
+Figures against the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run's figures, read from each configuration's report, against those the
+README gave before the run (from the 1.1 release run for revision 0, and
+from the runs of commit d7854df for metal revision 1). Slack is the worst
+of each mode and corner that the README names; input port hold is the worst
+port's at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - README
+     - ``tau``
+     - ``tau-eco``
+     - ``tau-metal``
+     - ``tau-eco-metal``
+   * - setup, func SS / TT / FF (ps)
+     - +27.1 at SS
+     - +27.1 / +275.8 / +353.8
+     - +27.1 / +205.8 / +245.0
+     - +27.1 / +275.8 / +353.8
+     - +27.1 / +204.7 / +245.9
+   * - setup, shift and capture SS (ps)
+     - met
+     - +3,589.4, +3,343.2
+     - +3,589.1, +3,343.2
+     - +3,590.0, +3,342.7
+     - +3,589.7, +3,342.7
+   * - hold, func SS / TT / FF (ps)
+     - 
+     - +33.4 / +19.9 / +10.6
+     - +33.3 / +19.9 / +10.4
+     - +33.4 / +19.9 / +10.6
+     - +33.3 / +19.9 / +10.4
+   * - hold, shift SS / TT / FF (ps), the worst of all
+     - +7.3 at FF
+     - +23.0 / +14.3 / +7.3
+     - +22.3 / +13.8 / +7.3
+     - +23.0 / +14.3 / +7.3
+     - +22.3 / +13.8 / +7.3
+   * - worst input port hold, FF (ps)
+     - +17.3, ``reg_wdata[29]``
+     - +17.3; ``scan_in[7]`` +19.1
+     - +17.3; ``scan_in[7]`` +19.2
+     - +17.3; ``scan_in[7]`` +19.1
+     - +17.3; ``scan_in[7]`` +18.2
+   * - IR drop VDD / VSS
+     - 1.85% / 1.56%
+     - 1.85% / 1.56%
+     - 1.85% / 1.56%
+     - 1.85% / 1.56%
+     - 1.85% / 1.56%
+   * - cells added, removed, resized, moved
+     - late change 65, 0, 76, 131 (0.41%); metal 0, 0, 0, 0
+     - 
+     - 65, 0, 76, 131 (0.415%)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 16 on each metal revision
+     - 
+     - 322
+     - 16
+     - 16
+   * - frozen: base layers, placement, clock tree, pins, outline; held layers
+     - 0 changes
+     - 
+     - 0 (logic, clock tree, placement, pins, outline)
+     - 0 each; 0 on each of the 11 held layers
+     - 0 each; 0 on each of the 11 held layers
+   * - clock: insertion and skew at SS (``make check-clock``)
+     - 344.5 ps, 41.8 ps
+     - 344.5 ps, 41.8 ps
+     - 
+     - 
+     - 
+   * - clock: latency of ``reg_clk`` and skew (sign-off ``clocks``)
+     - 
+     - 337.3 ps, 45.8 ps
+     - 337.3 ps, 45.8 ps
+     - 337.4 ps, 45.8 ps
+     - 337.4 ps, 45.8 ps
+   * - scan chains (shift through every chain)
+     - 12 of 1,264 or 1,265 flops
+     - 12 of 12 pass
+     - 
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - ID read after reset (four-state run)
+     - ``7a010003`` (revision 0), ``7a010103`` (revision 1)
+     - ``7a010003``
+     - 
+     - ``7a010103``
+     - ``7a010103``
+   * - placed cells, power (TT)
+     - 65,511; 66.5 mW
+     - 65,511; 66.53 mW
+     - 65,576; 66.53 mW
+     - 65,511; 66.53 mW
+     - 65,576; 66.53 mW
+
+No figure differs from the README. Two differences within the run are
+explained from the reports:
+
+* ``scan_in[7]``'s hold at FF is 0.9 ps lower on ``tau-eco-metal`` (+18.2)
+  than on ``tau-eco`` (+19.2). The shift mode's SDC takes as the reference of
+  the scan inputs' budgets a flop whose clock arrives at the mean, and the
+  two runs chose different flops of the same mean arrival at FF (190.385
+  ps): ``u_engine.cluster_delay_q[2][136]`` on ``tau-eco``,
+  ``g_lane[0].u_lane.gain_low_s4[12]`` on ``tau-eco-metal``, where the
+  metal change moved the mean by 0.0002 ps. With the early derate, the first
+  flop's clock path reaches it at 178.08 ps and the second's, which passes
+  a clock gate, at 177.17 ps, so the input's budget starts 0.91 ps earlier;
+  the data path from ``scan_in[7]`` (64.25 ps) and the capture flop's
+  clock path are the same in both. This was read from a report of the one
+  path, run on each configuration's sign-off database, parasitics and SDC
+  after the release run. The runs of commit d7854df gave the same two
+  figures. The base layouts' runs chose different references too
+  (``u_engine.position[13].u_position.shared_q[0]`` and
+  ``u_engine.position[22].u_position.isolation_q[3]``), with the same slack.
+* The mean ``reg_clk`` arrival at SS is 0.03 ps later on each metal revision
+  than on its revision 0 (337.36 against 337.32 ps), and the skew 0.02 ps
+  larger. The cause was not looked into.
+
 Not run
 -------
 
-* The release run, ``make signoff RELEASE=1`` from a clean clone with an
-  empty HOME. It has to start first in a session with nothing else on the
-  machine, and this session was spent on the change, so release 1.2 is not
-  signed off.
 * No pattern generation was run on either revision, so the test coverage
   that the unscanned spare flop costs is a count of pins, not a figure.
 * No gate-level run shifts random data through the chains and then checks a

@@ -319,6 +319,16 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      - ``10-release-1.2.rst``
+   * - release 1.2, ``make signoff RELEASE=1``, clean clone, empty HOME
+     - 6f26c99
+     - SIGNOFF PASS, all four configurations; own checks pass (249 minutes)
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 10,693.8 and 10,705.0 um2, 52.3%
+     - ``10-release-1.2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
