@@ -320,6 +320,10 @@ sign-off run: both function runs (released and patched bench, with coverage
 and mutants), the flow through placement with equivalence, the early
 sign-off and the floorplan targets.
 
+After the release run, ``.ci/run`` on a clean clone of commit ca8fba0 (the
+release record, documents only after 6f26c99) with an empty HOME passed in
+1,945 s, with nothing else on the machine.
+
 Clean build
 -----------
 
