@@ -329,6 +329,16 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 10,693.8 and 10,705.0 um2, 52.3%
      - ``10-release-1.2.rst``
+   * - CI, clean clone, empty HOME, after the release run
+     - ca8fba0
+     - CI PASS (1,945 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``10-release-1.2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
