@@ -10,6 +10,11 @@ top_layer = "M7"
 
 [power]
 macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 1.0 }
+# Power and IR drop are judged at operating activity: over the workload's event stream, from the
+# first tower word of its first event (FIGURE stream_from_ns) to the last tau word of its last
+# event (FIGURE stream_to_ns), not over the register-port set-up before it.
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"
 
 # CLOCKS
 [[timing.clock]]
