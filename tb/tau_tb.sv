@@ -168,6 +168,8 @@ module tau_tb;
     bus_cycle_t item;
     if (drive_queue.size() > 0) begin
       item = drive_queue.pop_front();
+      if (item.valid && item.first && first_tower_ns < 0.0)
+        first_tower_ns = $realtime;
       tower_valid <= item.valid;
       tower_first <= item.first;
       tower_data <= item.data;
@@ -235,6 +237,8 @@ module tau_tb;
   expected_output pending_outputs [$];
   longint         last_word_edges [$];
   longint         first_word_edges [$];
+  realtime        first_tower_ns = -1.0;    // the first tower_first word put on the bus since it was cleared
+  realtime        last_tau_ns = -1.0;       // the clk edge that sampled the latest second tau word
 
   // A pulse that no clock edge samples still reaches the core, so the fall is caught here. The
   // edges that see rst_n high then count again from the first one after the fall.
@@ -439,6 +443,7 @@ module tau_tb;
     end else if (pending_outputs.size() > 0 && pending_outputs[0].start + FIRST_OUTPUT_CYCLE + 1 == edge_count) begin
       bit matched;
       item = pending_outputs.pop_front();
+      last_tau_ns = $realtime;
       if (tau_valid !== 1'b1 || tau_first !== 1'b0 || tau_error !== item.error)
         fail($sformatf("%s: event %0d second word: valid %b first %b error %b, expected 1 0 %b",
                        test_name, item.number, tau_valid, tau_first, tau_error, item.error));
@@ -1075,11 +1080,27 @@ module tau_tb;
     end
     load_lut(0);
 
+    first_tower_ns = -1.0;
     foreach (events[index])
       push_event(events[index], 156);
     wait_idle();
     check_counters();
     wait_clocks(SETTLE);
+
+    // The power window: from the edge that puts the first event's first tower word on the bus to
+    // the edge that samples the last event's last tau word. It must hold the twelve events at 156.
+    begin
+      real cycles;
+      cycles = (last_tau_ns - first_tower_ns) / period_ns;
+      if (first_tower_ns < 0.0 || last_tau_ns <= first_tower_ns)
+        fail($sformatf("%s: no stream window (first tower word %0.3f ns, last tau word %0.3f ns)",
+                       test_name, first_tower_ns, last_tau_ns));
+      else if (cycles < real'(12 * 156))
+        fail($sformatf("%s: the stream window holds %0.1f cycles, fewer than twelve events at 156",
+                       test_name, cycles));
+      $display("FIGURE stream_from_ns %0.3f", first_tower_ns);
+      $display("FIGURE stream_to_ns %0.3f", last_tau_ns);
+    end
 
     begin
       real mean;

@@ -98,7 +98,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
  
    tau_event_model model = new();
  
-@@ -291,12 +293,18 @@
+@@ -295,12 +297,18 @@
      event_counter.reset(edge_count);
      overflow_counter.reset(edge_count);
      framing_counter.reset(edge_count);
@@ -117,7 +117,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
      if (in_flight) begin
        event_cycle = int'(edge_count - event_start);
        if (event_cycle <= 143) begin
-@@ -311,11 +319,8 @@
+@@ -315,11 +323,8 @@
        end
        if (event_cycle == 155)
          finish_event();
@@ -131,7 +131,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
      end
    endfunction
  
-@@ -335,6 +340,7 @@
+@@ -339,6 +344,7 @@
        return;
      event_error = 1;
      framing_counter.add(edge_count, event_start + 185, 1, 1);
@@ -139,7 +139,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
    endfunction
  
    // Every threshold and LUT state that the event may have seen gives one expected pair.
-@@ -1038,7 +1044,7 @@
+@@ -1043,7 +1049,7 @@
      reg_rst_n = 1'b1;
      repeat (3) @(posedge reg_clk);
      read_register(ADDRESS_ID, value);
@@ -148,7 +148,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
        lanes = value[7:0];
    endtask
  
-@@ -1766,6 +1772,339 @@
+@@ -1787,6 +1793,339 @@
      end
    endtask
  
@@ -488,7 +488,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
    function automatic string early_rows(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold);
      tau_candidate_t candidates [$];
      int unsigned overflow_count;
-@@ -3209,6 +3548,12 @@
+@@ -3230,6 +3569,12 @@
        "reset_write": test_reset_write();
        "random": test_random();
        "sweep": test_sweep();
