@@ -1628,6 +1628,7 @@ module tau_tb;
       plan_lut(dense_events[index], seed_register, merge_register);
     load_lut(5);
 
+    first_tower_ns = -1.0;
     push_event(row_event, 156);
     foreach (dense_events[index])
       push_event(dense_events[index], 156);
@@ -1640,6 +1641,21 @@ module tau_tb;
     check_counters();
     write_register(ADDRESS_OVERFLOWS, 32'h0);
     check_register(ADDRESS_OVERFLOWS);
+
+    // This run's own event window, named as the workload's, so that a power study can run on it:
+    // from the first row event's first tower word to the last row event's last tau word.
+    begin
+      real cycles;
+      cycles = (last_tau_ns - first_tower_ns) / period_ns;
+      if (first_tower_ns < 0.0 || last_tau_ns <= first_tower_ns)
+        fail($sformatf("%s: no stream window (first tower word %0.3f ns, last tau word %0.3f ns)",
+                       test_name, first_tower_ns, last_tau_ns));
+      else if (cycles < real'((2 + dense_events.size()) * 156))
+        fail($sformatf("%s: the stream window holds %0.1f cycles, fewer than %0d events at 156",
+                       test_name, cycles, 2 + dense_events.size()));
+      $display("FIGURE stream_from_ns %0.3f", first_tower_ns);
+      $display("FIGURE stream_to_ns %0.3f", last_tau_ns);
+    end
   endtask
 
   // Framing errors and stray words

@@ -148,7 +148,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
        lanes = value[7:0];
    endtask
  
-@@ -1787,6 +1793,339 @@
+@@ -1803,6 +1809,339 @@
      end
    endtask
  
@@ -488,7 +488,7 @@ model and the benches follow, with directed tests of stray runs and of the ID re
    function automatic string early_rows(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold);
      tau_candidate_t candidates [$];
      int unsigned overflow_count;
-@@ -3230,6 +3569,12 @@
+@@ -3246,6 +3585,12 @@
        "reset_write": test_reset_write();
        "random": test_random();
        "sweep": test_sweep();
