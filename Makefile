@@ -600,6 +600,41 @@ update-metal-signoff-inputs: metal-signoff-inputs
 	cp $(METAL)/base/spares.rpt doc/spares-metal.rpt
 	cp $(METAL)/eco/spares.rpt doc/spares-eco-metal.rpt
 
+# POWER BY UNIT AND THE DROP MAP
+# Read from the reports of a sign-off run of each configuration: the power of each unit, summed from
+# the per-instance report, and a picture of the VDD drop. SIGNOFF_RUNS is the folder that holds the
+# runs, one folder per configuration.
+SIGNOFF_RUNS ?= build/signoff
+power_netlist_tau := $(FINAL)/$(TOP).v
+power_netlist_tau-eco := $(ECO)/$(TOP).v
+power_netlist_tau-metal := $(METAL)/base/$(TOP).v
+power_netlist_tau-eco-metal := $(METAL)/eco/$(TOP).v
+power_netlist_tau-dense := $(FINAL)/$(TOP).v
+power_def_tau := $(FINAL)/$(TOP).def
+power_def_tau-eco := $(ECO)/$(TOP).def
+power_def_tau-metal := $(METAL)/base/$(TOP).def
+power_def_tau-eco-metal := $(METAL)/eco/$(TOP).def
+power_def_tau-dense := $(FINAL)/$(TOP).def
+MACRO_LEFS = $(filter %/fakeram7_128x64.lef %/fakeram_256x64.lef,$(KIT_LEFS))
+POWER_CONFIGS := tau tau-eco tau-metal tau-eco-metal
+.PHONY: power-report $(addprefix power-report-,$(POWER_CONFIGS) tau-dense)
+power-report: $(addprefix power-report-,$(POWER_CONFIGS))
+
+$(addprefix power-report-,$(POWER_CONFIGS) tau-dense): power-report-%:
+	$(PYTHON_EXE) scripts/unit_power.py --netlist $(power_netlist_$*) --instances $(SIGNOFF_RUNS)/$*/power/instances.tsv \
+	  --limits signoff/tau.limits.toml --csv $(SIGNOFF_RUNS)/$*/units.csv > $(SIGNOFF_RUNS)/$*/units.txt
+	@cat $(SIGNOFF_RUNS)/$*/units.txt
+	$(PYTHON_EXE) scripts/ir_map.py --voltage $(SIGNOFF_RUNS)/$*/ir/VDD.voltage.csv --def $(power_def_$*) \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --supply 0.7 --feed signoff/ir_feed.toml --net VDD \
+	  --out $(SIGNOFF_RUNS)/$*/ir_vdd.png
+
+# The power study: the base layout over the bench's dense events (the overflow run), power and IR
+# drop alone. It bounds the workload's figure and is no release bar.
+.PHONY: power-study
+power-study: final
+	signoff run signoff/tau-dense.toml --only power,ir -v --out $(SIGNOFF_RUNS)/tau-dense
+	@$(MAKE) --no-print-directory power-report-tau-dense
+
 # HAND-OFF AND SIGN-OFF
 # The whole build: routed database, GDS and the hand-off views of both revisions, and of metal revision 1
 # of each.
@@ -623,6 +658,7 @@ signoff: all
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
 	  done; \
 	  echo "sign-off $$status" > $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory power-report || { mkdir -p build/signoff; echo "power report 1" >> $(SIGNOFF_STATUS); }
 	@$(MAKE) --no-print-directory own-checks || { mkdir -p build/signoff; echo "own checks 1" >> $(SIGNOFF_STATUS); }
 	@! grep -q ' 1$$' $(SIGNOFF_STATUS)
 
