@@ -552,12 +552,20 @@ metal-checks: check-metal $(foreach rev,$(METAL_REVISIONS),metal-equiv-$(rev) me
 # committed copies in signoff/ must equal these, which sign-off checks; update-signoff-inputs copies
 # them there after a change of the layout.
 SIGNOFF_INPUTS := build/signoff-inputs
-IR_FEED_ARGS := --pitch 30 --start north
+# The top's M8 straps of each net stand 25 um apart; rows counted from the south end give the larger
+# drop of the two alignments at that pitch.
+IR_FEED_ARGS := --pitch 25 --start south
 .PHONY: signoff-inputs update-signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)/ir_feed.toml $(SIGNOFF_INPUTS)/tau-eco.frozen.toml \
   $(SIGNOFF_INPUTS)/tau.base-layers.txt $(SIGNOFF_INPUTS)/tau-eco.base-layers.txt
 
-$(SIGNOFF_INPUTS)/ir_feed.toml: $(FINAL)/$(TOP).odb scripts/ir_feed.py
+# The arguments join the inputs through a stamp, so that a new pitch remakes the feed.
+$(SIGNOFF_INPUTS)/ir_feed.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(IR_FEED_ARGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIGNOFF_INPUTS)/ir_feed.toml: $(FINAL)/$(TOP).odb scripts/ir_feed.py $(SIGNOFF_INPUTS)/ir_feed.args
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/ir_feed.py --def $(FINAL)/$(TOP).def $(IR_FEED_ARGS) --out $@
 

@@ -42,12 +42,12 @@ def read_straps(path, layer, nets):
     return straps
 
 
-def crossing_rows(low, high, pitch):
-    """Rows of one net's crossings at the weakest feed the top may give: a pitch apart from half a
-    pitch above the south end, and one more half a pitch below the north end where the last gap
-    would leave more than that."""
+def crossing_rows(low, high, pitch, first=None):
+    """Rows of one net's crossings: a pitch apart from the first row (half a pitch above the south
+    end unless given), and one more half a pitch below the north end where the last gap would
+    leave more than that."""
     rows = []
-    y = low + pitch / 2
+    y = low + (pitch / 2 if first is None else first)
     while y <= high - pitch / 2 + 1e-6:
         rows.append(y)
         y += pitch
@@ -66,8 +66,12 @@ def main():
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("--start", choices=["south", "north"], default="north",
                         help="the end from which the rows are a pitch apart")
+    parser.add_argument("--first", type=float,
+                        help="distance of the first row from the start end, um; default half a pitch")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.first is not None and not 0 <= args.first <= args.pitch / 2:
+        sys.exit(f"ir_feed: the first row must lie within half a pitch of the strap end, not {args.first:g} um")
 
     straps = read_straps(args.def_file, args.layer, args.nets.split(","))
     lines = [
@@ -75,7 +79,8 @@ def main():
         f"# Each {args.layer} strap is fed only where the top's M8 straps cross it, at a pitch of",
         f"# {args.pitch:g} um for each net from the {args.start} end, the outer ones half a pitch inside",
         "# the strap ends. The sign-off run checks that this file equals the one built from the layout.",
-        f"#   $PYTHON_EXE scripts/ir_feed.py --def {args.def_file} --pitch {args.pitch:g} --start {args.start} \\",
+        f"#   $PYTHON_EXE scripts/ir_feed.py --def {args.def_file} --pitch {args.pitch:g} --start {args.start} \\"
+        + (f"\n#     --first {args.first:g} \\" if args.first is not None else ""),
         "#     --out FILE",
         "[power]",
     ]
@@ -85,7 +90,7 @@ def main():
     for net, found in straps.items():
         points = []
         for x, y_low, y_high in sorted(found):
-            rows = crossing_rows(y_low, y_high, args.pitch)
+            rows = crossing_rows(y_low, y_high, args.pitch, args.first)
             if args.start == "north":
                 rows = [round(y_low + y_high - row, 3) for row in rows]
             for y in rows:

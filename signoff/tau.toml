@@ -18,6 +18,15 @@ built = "build/signoff-inputs/ir_feed.toml"
 committed = "doc/spares.rpt"
 built = "build/flow/final/spares.rpt"
 
+# IR BUDGET
+# The limit is 3% of the supply on each rail. The specification gives the block's own static drop
+# at most 1.86% (section "Power, routing and clock tree"): the other 1.14 points are the top's grid
+# and bumps, whose drop adds to ours and grows with our current. The share is held at the power of
+# the workload's event stream, the window that the limits name.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.86
+
 # MODES
 [[mode]]
 name = "func"
