@@ -9,7 +9,7 @@ tau,exceptions,25
 tau,hold_slack_ns,0.00728
 tau,max_delays_ns,4.893
 tau,period_ns,0.893
-tau,power_mw,66.5295
+tau,power_mw,79.4416
 tau,setup_slack_ns,0.027081
 tau,synth_cells,57581
 tau,timed_endpoints,48020
@@ -25,7 +25,7 @@ tau-eco,exceptions,25
 tau-eco,hold_slack_ns,0.00728
 tau-eco,max_delays_ns,4.893
 tau-eco,period_ns,0.893
-tau-eco,power_mw,66.5317
+tau-eco,power_mw,79.4494
 tau-eco,setup_slack_ns,0.027054
 tau-eco,synth_cells,57581
 tau-eco,timed_endpoints,48020
@@ -40,7 +40,7 @@ tau-eco-metal,exceptions,25
 tau-eco-metal,hold_slack_ns,0.00728
 tau-eco-metal,max_delays_ns,4.893
 tau-eco-metal,period_ns,0.893
-tau-eco-metal,power_mw,66.5318
+tau-eco-metal,power_mw,79.4496
 tau-eco-metal,setup_slack_ns,0.027054
 tau-eco-metal,synth_cells,57726
 tau-eco-metal,timed_endpoints,48023
@@ -55,7 +55,7 @@ tau-metal,exceptions,25
 tau-metal,hold_slack_ns,0.00728
 tau-metal,max_delays_ns,4.893
 tau-metal,period_ns,0.893
-tau-metal,power_mw,66.5297
+tau-metal,power_mw,79.4418
 tau-metal,setup_slack_ns,0.027081
 tau-metal,synth_cells,57726
 tau-metal,timed_endpoints,48023
