@@ -552,9 +552,9 @@ metal-checks: check-metal $(foreach rev,$(METAL_REVISIONS),metal-equiv-$(rev) me
 # committed copies in signoff/ must equal these, which sign-off checks; update-signoff-inputs copies
 # them there after a change of the layout.
 SIGNOFF_INPUTS := build/signoff-inputs
-# The top's M8 straps of each net stand 25 um apart; rows counted from the south end give the larger
-# drop of the two alignments at that pitch.
-IR_FEED_ARGS := --pitch 25 --start south
+# The top's M8 straps of each net stand 25 um apart. Of the phases of the rows that were run, the
+# first row 3.125 um from the north end gives the largest drop.
+IR_FEED_ARGS := --pitch 25 --start north --first 3.125
 .PHONY: signoff-inputs update-signoff-inputs
 signoff-inputs: $(SIGNOFF_INPUTS)/ir_feed.toml $(SIGNOFF_INPUTS)/tau-eco.frozen.toml \
   $(SIGNOFF_INPUTS)/tau.base-layers.txt $(SIGNOFF_INPUTS)/tau-eco.base-layers.txt
