@@ -1,6 +1,8 @@
 name,figure,value
 tau,bench_event_cycles,156
 tau,bench_latency_cycles,27
+tau,bench_stream_from_ns,24483.8
+tau,bench_stream_to_ns,26169.8
 tau,cell_area_um2,10693.8
 tau,core_area_um2,28807.9
 tau,die_area_um2,29561.2
@@ -16,6 +18,8 @@ tau,timed_endpoints,48020
 tau,wire_length_um,434160
 tau-eco,bench_event_cycles,156
 tau-eco,bench_latency_cycles,27
+tau-eco,bench_stream_from_ns,24483.8
+tau-eco,bench_stream_to_ns,26169.8
 tau-eco,cell_area_um2,10705
 tau-eco,core_area_um2,28807.9
 tau-eco,die_area_um2,29561.2
@@ -32,6 +36,8 @@ tau-eco,timed_endpoints,48020
 tau-eco,wire_length_um,444979
 tau-eco-metal,bench_event_cycles,156
 tau-eco-metal,bench_latency_cycles,27
+tau-eco-metal,bench_stream_from_ns,24483.8
+tau-eco-metal,bench_stream_to_ns,26169.8
 tau-eco-metal,cell_area_um2,10705
 tau-eco-metal,core_area_um2,28807.9
 tau-eco-metal,die_area_um2,29561.2
@@ -47,6 +53,8 @@ tau-eco-metal,timed_endpoints,48023
 tau-eco-metal,wire_length_um,445069
 tau-metal,bench_event_cycles,156
 tau-metal,bench_latency_cycles,27
+tau-metal,bench_stream_from_ns,24483.8
+tau-metal,bench_stream_to_ns,26169.8
 tau-metal,cell_area_um2,10693.8
 tau-metal,core_area_um2,28807.9
 tau-metal,die_area_um2,29561.2
