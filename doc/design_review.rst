@@ -397,3 +397,77 @@ review of the architecture, section "Change of function in metal only"):
      - The bench's ID value is in the patch, and every own check of a metal
        revision takes that revision's netlist or layout.
      - ``make metal-checks``
+
+IR fix of release 1.3
+---------------------
+
+Over the workload's event stream the block's own drop at the 30 um feed is
+1.889% on VDD, over its share of 1.86%. Before the feed was changed, a
+reviewer who had no part in the plan for the fix read it against the
+requirements, the floorplan and the grid, with the measured power and drop,
+and recomputed the budgets. The plan states a 25 um M8 pitch for the top and
+changes no layer of the block. The reviewer found it acceptable, with these
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 26 30
+
+   * - id
+     - case
+     - fix
+     - covered by
+   * - PR-1 (serious)
+     - The plan said that more M8 straps keep the top's share from growing.
+       Release 1.2 gave the top 1.15 points at 66.5 mW (95.0 mA), which is
+       84.7 milliohm. At the stream's 113.5 mA the same path drops 1.37
+       points, not 1.14. More M8 straps over the block leave the bumps,
+       package and M9 as they are.
+     - The claim is gone. The integration notes give the current (113.5 mA,
+       123.7 mA at the dense bound) and the resistance that the top's
+       1.14 points allow (70.3 and 64.5 milliohm).
+     - integration notes, section "Supplies"; the top's acceptance is open
+       (README)
+   * - PR-2
+     - The rule allows any phase of the rows, and only the two alignments at
+       half a pitch were run. At 30 um those two differed by 0.13 points.
+     - 12 phases were run, the first row 1 to 12.5 um from either
+       end. They gave 1.100 to 1.425% on VDD. Sign-off feeds every
+       configuration at the worst of them, and the documents give that
+       figure as the worst of the phases run, not a bound.
+     - the phase rows of the table in ``runs/11-release-1.3.rst``, and
+       sign-off ``ir`` of the four configurations at that phase
+   * - PR-3
+     - The feed's rule depended on the layout and the script but not on the
+       pitch, so a new pitch would leave the old feed in place, and the
+       committed copy would still equal the built one.
+     - A stamp joins ``IR_FEED_ARGS`` to the feed's inputs.
+     - ``make signoff-inputs`` remade the feed at 25 um; sign-off
+       ``rebuilt`` in the release run
+   * - PR-4
+     - The new goal on ``ir_drop_pct`` landed alone would fail all four
+       configurations with nothing on the pending list.
+     - The goals and the 25 um feed landed in one commit. The study
+       configuration runs power and ir alone, so no goal binds it.
+     - commit e1ad767
+   * - PR-5
+     - The dense bound had been run only at 30 um, and the plan gave the top
+       only the stream current.
+     - The study ran again at 25 um, and its current is in the
+       specification and the integration notes.
+     - the study configuration run on the 25 um feed
+       (``runs/11-release-1.3.rst``, section "After the fix")
+   * - PR-6
+     - The documents said the power assumes 1.0 and 1.5 mW per macro, but
+       sign-off adds these to 3.14 mW from each macro's typical view, so the
+       macros draw 38.8 of the 79.4 mW. Old figures (66.8 mW, 30 um, 1.85%)
+       stood in several places.
+     - The specification, the integration notes and the README give the
+       macro power as both parts and mark power and drop as estimates.
+     - the documents of release 1.3
+   * - PR-7
+     - The pitch table came from configurations that are not in the
+       repository.
+     - The run record gives each feed's arguments and the figures, and
+       ``scripts/ir_feed.py`` makes every feed of the table.
+     - ``runs/11-release-1.3.rst``, section "Fix"

@@ -102,15 +102,59 @@ Supplies
 
 ``VDD`` and ``VSS`` are M7 straps, 0.544 um wide, outside the reserved bands,
 alternating, each net every 12.288 um. The top must feed them from M8 straps
-of each net that are at most 30 um apart over the block, with the outermost
-of each net within 15 um of the north and south core edges, and at least
-0.9 um wide where they cross. Fed only at those crossings, the block's own
-static drop is 1.85% VDD, 1.56% VSS (sign-off of release 1.1), at the workload's 66.5 mW.
-That leaves the top's grid and bumps 1.15 points of the 3% limit. The
-derivation, with the drop at other pitches, is in the specification (section
-"Power, routing and clock tree"). The power assumes 1.5 mW on each LUT macro
-and 1.0 mW on each ring macro, and the worst drop is at a ring macro's supply
-pin.
+of each net that are at most 25 um apart over the block, with the outermost
+of each net within 12.5 um of the north and south core edges, and at least
+0.9 um wide where they cross. This is tighter than the 30 um and 15 um stated
+up to release 1.2, whose views are unchanged in release 1.3. A top built to
+the old rule leaves the block's own drop at 1.89% at stream power, and the
+chip then misses 3% with the top's full share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, TT, 893 ps
+     - value
+   * - power over the workload's event stream
+     - 79.4 mW (113.5 mA)
+   * - power over the dense events of the bench, a bound
+     - 86.6 mW (123.7 mA)
+   * - power over the whole workload run, mostly the LUT load with an idle core
+     - 66.5 mW
+   * - block's own static drop at stream power, fed at the 25 um crossings
+     - 1.425% VDD, 1.233% VSS (the worst phase of the rows that was run)
+   * - block's share of the 3% limit
+     - 1.86% on each rail
+   * - top's share, from the bumps to our M7 pins
+     - 1.14 points (7.98 mV), under 70.3 milliohm at 113.5 mA, 64.5 milliohm at 123.7 mA
+
+The block's own drop at stream power depends on the M8 pitch and on where
+the rows fall over the ring macros on the west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitch of each net
+     - phases of the rows run
+     - worst drop, VDD
+     - worst drop, VSS
+   * - 30 um (release 1.2)
+     - one
+     - 1.889%
+     - 1.584%
+   * - 25 um
+     - 12
+     - 1.425%
+     - 1.233%
+   * - 20 um
+     - two
+     - 1.094%
+     - 1.000%
+
+The figures come from sign-off's power and ir checks of release 1.3 (run
+record "Release 1.3"). The derivation and the drop at other pitches are in
+the specification (section "Power, routing and clock tree"). The power
+includes 1.5 mW on each LUT macro and 1.0 mW on each ring macro on top of
+their typical views, and the worst drop is at a ring macro's supply pin.
 
 Clocks
 ------
@@ -318,6 +362,6 @@ Estimates
 
 The SRAM macros have only typical timing and power views. Their SS and FF
 timing is the typical view with a cell derate, and their power is the 1.5 and
-1.0 mW stated above, so the power (66.8 mW), the IR drop and the macro
-timing arcs at SS and FF are estimates until the memory views are
-characterised at every corner.
+1.0 mW stated above added to the typical views, so the power (79.4 mW over
+the event stream), the IR drop and the macro timing arcs at SS and FF are
+estimates until the memory views are characterised at every corner.

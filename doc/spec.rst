@@ -809,50 +809,98 @@ across the whole block for its link buses, as evenly spaced bands that no
 block metal, supplies included, may touch.
 
 Static IR drop is at most 3% per rail with 1.5 mW on each LUT macro and
-1.0 mW on each ring macro.
+1.0 mW on each ring macro. The macros' typical power views give each one
+another 3.14 mW, which sign-off adds to the stated figure, so a ring macro
+draws 4.14 mW and a LUT macro 4.64 mW. Power and drop are therefore
+estimates until the memories are characterised.
+
+Power and drop are judged over the workload's event stream, at TT and
+893 ps. The stream runs from the ``clk`` edge that puts the first event's
+first tower word on the bus to the edge that samples the last event's last
+tau word, and the workload run prints both times (``FIGURE stream_from_ns``
+and ``FIGURE stream_to_ns``). Twelve events at 156 cycles give a window of
+1,888 cycles (1,686 ns), and the run fails if the window holds fewer than
+1,872. Before the stream the run loads the LUTs through the register port
+with no tower word on the bus, and that load takes 93% of the gate-level run
+(30.6 of its 32.8 us). The average over the whole run is an idle figure.
+Activity comes from a run without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power
+     - of which clock, sequential, combinational, macro
+   * - workload, event stream
+     - 79.4 mW
+     - 7.6, 25.3, 7.7, 38.8 mW
+   * - workload, whole run (idle core)
+     - 66.5 mW
+     - 7.5, 19.8, 0.5, 38.8 mW
+   * - dense events (the overflow run), its own window, a bound
+     - 86.6 mW
+     - 8.1, 29.0, 10.7, 38.8 mW
+
+The workload's events are light (three to six clusters in sparse noise), so
+the stream figure is the workload's and not the worst. The overflow run's two
+full rows and six events of 45 to 70% occupancy bound it.
+
+The limit of 3% is shared with the top, since the drops add. The block's own
+static drop is held at 1.86% of the supply on each rail at stream power, a
+goal of each sign-off configuration, which leaves 1.14 points (7.98 mV) for
+the top's grid and bumps. That share of the top's grows with our current,
+113.5 mA at stream power (123.7 mA at the bound), so the top's path to our M7
+pins must stay under 70.3 milliohm (64.5 at the bound).
 
 The top feeds the block only where its M8 straps cross our M7 straps, so the
 largest M8 pitch is ours to state. Each M7 strap (0.544 um, 0.74 ohm/um)
 carries the current of its 12.288 um column to the nearest crossing, and the
-drop grows with the square of the distance. The ring macros draw 1.0 mW each
-from a column with one strap of each net over it, so they see the largest
-drop. We solved the grid of the layout of commit 510e3bf at the sign-off
-workload's power (66.8 mW), with the rows of crossings a pitch apart and the
-outer rows half a pitch inside the strap ends:
+drop grows with the square of the distance. The six ring macros stand in one
+column with a single strap of each net over it, and each draws 4.14 mW at one
+supply pin, so the worst point is always a ring macro's pin. The window
+engine's activity adds 11.6 mW to the stream over the idle figure, spread
+over most of the core, and moves the worst drop by 0.2 mV only. We solved
+the grid of the released layouts at stream power with sign-off's ir check,
+the rows of crossings a pitch apart, the first a given distance from the
+north or the south strap end and the last within half a pitch of the other:
 
 .. list-table::
    :header-rows: 1
 
    * - M8 pitch of each net
+     - phases run (first row from the end)
      - worst drop, VDD
      - worst drop, VSS
-   * - 25 um
-     - 1.15%
-     - 1.04%
+     - worst phase
    * - 30 um
-     - 1.73% (1.86% with the rows counted from the north end)
-     - 1.45% (1.56%)
-   * - 35 um
-     - 2.18%
-     - 1.86%
-   * - 40 um
-     - 2.50%
-     - 2.15%
-   * - 50 um
-     - 3.05%
-     - 2.66%
-   * - every strap fed along its length
-     - 0.74%
-     - 0.73%
+     - one (15 um from the north)
+     - 1.889%
+     - 1.584%
+     - north, 15 um
+   * - 25 um
+     - 12 (1 to 12.5 um from either end)
+     - 1.425%
+     - 1.233%
+     - north, 3.125 um
+   * - 20 um
+     - two (10 um from either end)
+     - 1.094%
+     - 1.000%
+     - south, 10 um
 
-The worst point is always a ring macro's supply pin. We require M8 straps of
-each net at most 30 um apart over the block, with the outermost of each net
-within 15 um of the north and south core edges. The block's own drop is then
-at most 1.86%, which leaves 1.14 points (38% of the limit) for the top's grid
-and bumps. On the layout of release 1.1 sign-off reads 1.85% VDD and 1.56% VSS at
-66.5 mW (runs record "Release 1.1"). An end gap of 20 um instead of 15 raised the drop to 1.94%, so
-the end rule matters as much as the pitch. Sign-off feeds both revisions
-only at the crossings of the worse alignment above.
+The drop depends on where the rows fall over the ring macros. At 25 um it
+ranged from 1.100% to 1.425% on VDD over the phases run, and the rows half a
+pitch in gave 1.157% and 1.160% only. From 25 to 20 um the drop falls much
+less than from 30 to 25 um, since the part of it below M7 does not depend on
+the pitch.
+
+We require M8 straps of each net at most 25 um apart over the block, with
+the outermost of each net within 12.5 um of the north and south core edges.
+At 30 um, as stated up to release 1.2, the block's drop at stream power is
+1.889%, over its share. Sign-off feeds every configuration at the worst
+phase that was run (``IR_FEED_ARGS`` in the Makefile). The rule allows any
+phase, so the figure is the worst of those run, not a bound over all of
+them, and leaves 0.44 points to the share.
 
 One tree from the clock pin reaches every flop and macro clock pin, with an
 insertion delay of at most 350 ps and skew of at most 80 ps at the slow
