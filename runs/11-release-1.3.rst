@@ -637,6 +637,13 @@ Margins of release 1.2, judged again in this run on every configuration:
 registers within 8.9 ps, as in release 1.2. No margin of release 1.2 was
 lost.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 5b59bb6 (the recorded figures) with
+an empty HOME passed in 1,623 s, beside the dense and phase study runs. The
+commits after it change documents only.
+
 Records and not run
 -------------------
 

@@ -339,6 +339,59 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      - ``10-release-1.2.rst``
+   * - power and ir alone, all four configurations, released layouts at the
+       30 um feed, over the event stream
+     - before e1ad767
+     - 79.44 and 79.45 mW; drop 1.889% VDD, 1.584% VSS, over the 1.86% share
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``11-release-1.3.rst``
+   * - IR feed study: power and ir alone on the base layout, M8 pitch 20, 25
+       and 30 um at several phases
+     - e1ad767 to f82e173
+     - 25 um: 1.100 to 1.425% VDD over 12 phases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``11-release-1.3.rst``
+   * - release 1.3, ``make signoff RELEASE=1``, clean clone, empty HOME
+     - f82e173
+     - SIGNOFF FAIL, all four configurations, on the record check alone (two
+       bench figures not recorded); own checks pass (237 minutes)
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 10,693.8 and 10,705.0 um2, 52.3%
+     - ``11-release-1.3.rst``
+   * - dense study ``tau-dense``, power and ir alone, 25 um feed
+     - f82e173
+     - 86.62 mW over its window; drop 1.430% VDD, 1.238% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``11-release-1.3.rst``
+   * - CI, clean clone, empty HOME, after the release run
+     - 5b59bb6
+     - CI PASS (1,623 s), beside the dense and phase studies
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``11-release-1.3.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
