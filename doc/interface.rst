@@ -52,13 +52,14 @@ Ports
      - out
      - ``clk``
      - east
-     - the first output word (taus 0 to 3)
+     - the first output word (taus 0 to 3), low while ``tau_valid`` is low
    * - ``tau_error``
      - 1
      - out
      - ``clk``
      - east
-     - the event had a framing error, every tau slot is zero
+     - the event had a framing error, every tau slot is zero, low while
+       ``tau_valid`` is low
    * - ``reg_req``
      - 1
      - in
@@ -170,9 +171,13 @@ Tau bus
 Outputs change after the rising edge of ``clk``. Each accepted event without a
 framing error gives two words with ``tau_valid`` high in consecutive cycles,
 ``tau_first`` high on the first. The first word comes in cycle 170 of the
-event, 27 cycles after the event's last tower word. An event with a framing
-error gives its two words at the same time, with ``tau_error`` high on both
-and ``tau_data`` zero. An event cut by ``rst_n`` gives no words.
+event, 27 cycles after the event's last tower word. Output cycles count as
+input cycles do: the receiver samples the first word at the rising edge 170
+cycles after the one that sampled ``tower_first``, and the second at the next
+edge. An event with a framing error gives its two words at the same time, with
+``tau_error`` high on both and ``tau_data`` zero. An event cut by ``rst_n``
+gives no words. If the core takes the reset at the edge that would load an
+event's second word, the first word goes out alone.
 
 Register port
 -------------
@@ -211,7 +216,8 @@ Registers
 
 Word addresses on ``reg_addr``. Unlisted bits of a register read as zero.
 Unmapped reads return zero and unmapped writes are ignored, with an
-acknowledge in both cases. Writes to read-only registers are ignored.
+acknowledge in both cases. Reads of ``0x1000`` to ``0x11FF`` return zero and
+have no effect. Writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +306,9 @@ Requests that meet
        lanes, and is written to every lane in that cycle. Each event is
        calibrated wholly with the old table or wholly with the new one. A
        commit acknowledged before an event's ``tower_first`` applies to that
-       event. For one in flight across an event start, the order is free.
+       event. A commit whose ``reg_req`` rises after the event's cycle 12
+       applies from the next event. For one in flight across an event start,
+       the order is free.
    * - LUT readback while events run
      - Calibration reads win. The readback waits for a cycle in which its
        lane reads nothing, and completes within one event frame.
@@ -335,8 +343,10 @@ Requests that meet
        without an acknowledge. After the release has passed the port's
        synchroniser the port waits three more ``reg_clk`` cycles, then takes
        a request once the core's busy and done are both low. A ``reg_req``
-       held high across the reset is then taken as a new request, performed
-       again and acknowledged.
+       held high across the reset is then taken as a new request with the
+       fields then on the port, performed and acknowledged, so a master
+       that can see a port reset holds the fields until it lowers
+       ``reg_req``.
    * - first ``tower_first`` after ``rst_n``
      - Accepted when sampled at the fifth rising edge of ``clk`` that sees
        ``rst_n`` high, or later. Earlier ones are ignored and not counted.

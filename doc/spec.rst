@@ -388,13 +388,16 @@ in the first, taus 4 to 7 in the second, tau ``i`` of a word in bits
 A slot with no tau is all zero. ``tau_valid`` is high for both words,
 ``tau_first`` for the first only, and ``tau_error`` for both words of an
 event with a framing error. ``tau_data`` is zero in every cycle in which
-``tau_valid`` is low.
+``tau_valid`` is low, and ``tau_first`` and ``tau_error`` are low.
 
 Latency and throughput
 ----------------------
 
 The first output word is on the port in cycle 170 of its event, 27 cycles
-after the event's last tower word, and the second in cycle 171. The bound is
+after the event's last tower word, and the second in cycle 171. Output cycles
+count as input cycles do: the receiver samples the first word at the rising
+edge 170 cycles after the one that sampled ``tower_first``, and the second at
+the next edge. The bound is
 28 cycles, one bunch crossing. Twelve of those cycles are the replay, so the
 path from the newest row to the port has 16 cycles, which we split as follows:
 
@@ -436,7 +439,8 @@ shortest spacing of 156 cycles is measured from it and never from a rejected
 one. The first such error of an event adds one to the framing error count,
 and later errors of the same event add nothing. The event still runs to cycle
 155 and sends its two output words in cycles 170 and 171 with every slot zero
-and ``tau_error`` high. A ``tower_first`` in cycles 1 to 155 is rejected. It
+and ``tau_error`` high. What such an event adds to the overflow count is
+free. A ``tower_first`` in cycles 1 to 155 is rejected. It
 starts no event and gives no output words of its own, and it voids the event
 still being received or replayed. The next ``tower_first`` at cycle 156 or
 later starts an event as usual.
@@ -520,7 +524,8 @@ A register port reset returns the port to idle with ``reg_ack`` low.
 Configuration is kept. An access that the core has already taken completes
 there, without an acknowledge. The port takes a request by level: once its
 reset wait is over, ``reg_req`` high with ``reg_ack`` low is a new request,
-so a request held high across the reset is performed again and acknowledged.
+so a request held high across the reset is taken again with the fields then
+on the port.
 The port's own timing after a reset is given in the interface notes.
 
 Clocking
