@@ -593,8 +593,8 @@ bench,record``) then passed the record::
           pass bench_stream_from_ns: 24484, recorded as 24484 (within 490)
           pass bench_stream_to_ns: 26170, recorded as 26170 (within 523)
 
-The other three configurations' record was not run again alone. The release
-run of release 1.3 is to be made again on commit 5b59bb6 or a later one.
+The other three configurations' record was not run again alone. The second
+release run below judged all four.
 
 Margins of release 1.2, judged again in this run on every configuration:
 
@@ -637,6 +637,77 @@ Margins of release 1.2, judged again in this run on every configuration:
 registers within 8.9 ps, as in release 1.2. No margin of release 1.2 was
 lost.
 
+Second release run
+------------------
+
+The release run was made again on a clean clone of commit ab0e429, whose
+sources are those of 5b59bb6 (the two commits after it change documents
+only). It stood beside a lock folder copied from the locked limits, with
+HOME set to an empty folder and the thread count at the build's default of
+8, and it was the first run of the session. It was not alone on the machine:
+from its twelfth minute the session built and checked other work of the
+repository in another folder on up to 4 threads each, and those jobs shared
+the cores and the memory. No run of this one's own files was touched::
+
+  env HOME=<empty folder> make signoff RELEASE=1
+
+It started at 01:16:28 and ended at 02:37:16 UTC on 22 December 2026 with
+exit code 0 from make, a wall time of 4,848 s (81 minutes) on 15 cores, on a
+machine that was new to the session and ran each part far faster than the
+run of f82e173. The memory in use was read once a minute as before, and it
+counts the other jobs too, so each figure bounds this run's own use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from (UTC)
+     - minutes
+     - peak memory in use (GiB, of 47)
+   * - build: synthesis to both layouts, both metal revisions, GDS, views
+       and sign-off inputs
+     - 01:16:28
+     - 5
+     - 2.3
+   * - sign-off ``tau``
+     - 01:21:32
+     - 15
+     - 25.5
+   * - sign-off ``tau-eco``
+     - 01:36:50
+     - 15
+     - 27.6
+   * - sign-off ``tau-metal``
+     - 01:51:34
+     - 15
+     - 26.5
+   * - sign-off ``tau-eco-metal``
+     - 02:07:01
+     - 15
+     - 30.1
+   * - power report and the project's own checks
+     - 02:21:57
+     - 15
+     - 13.9
+
+The verdicts::
+
+  SIGNOFF PASS tau: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS tau-eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS tau-metal: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS tau-eco-metal: 31 passed; not applicable: antenna, levels, faults
+
+``build/signoff/status.txt`` held ``sign-off 0``, and the power report and
+every own check passed. The margins are those of the run of f82e173 in every
+configuration: setup +27.1 ps at SS (+27.05 ps in the two layouts of the late
+change), hold +7.3 ps at FF, the worst input port +17.3 ps at FF
+(``reg_wdata[29]``, function and capture modes), and a drop of 1.4246% VDD
+(9.97 mV) and 1.2326% VSS (8.63 mV) at ``u_ring.slice[5]``. ``make
+check-clock`` gave insertion 344.5 ps and skew 41.8 ps. Over the stream the
+base layout draws 79.44 mW and the late change 79.45 mW, with the window
+engine (30.26 mW), the ring buffer (24.99 mW) and the clock tree (7.57 mW)
+the largest parts.
+
 CI
 --
 
@@ -656,8 +727,9 @@ Records and not run
   and found each within 2%.
 * Each configuration now holds ``ir_drop_pct`` at 1.86 as a goal, and the
   release run found it held.
-* Release 1.3 is not signed off: its release run failed the record check
-  alone, and the run on the recorded commit has not been made.
+* Release 1.3 is signed off by its second release run, on commit ab0e429.
+  That run shared the machine with other jobs from its twelfth minute, so its
+  times and memory figures are not those of a run alone.
 * The phases of the 25 um rule were sampled at the first rows in the table
   above. The rule allows any phase, so the figure is the worst of the phases
   run, not a bound over all of them. The 20 and 30 um rows were run at one

@@ -392,6 +392,16 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      - ``11-release-1.3.rst``
+   * - release 1.3, clean clone, all four configurations (second run)
+     - ab0e429
+     - sign-off, release bars: SIGNOFF PASS on all four
+     - +27.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 65,511 cells, 52.3%
+     - ``11-release-1.3.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
