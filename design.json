@@ -60,11 +60,11 @@
    "+test=edges",
    "+test=merge",
    "+test=overflow",
-   "+test=framing",
-   "+test=config",
+   "+test=framing,stray_runs,stray_events,stray_rejected,stray_clear",
+   "+test=config,id_register",
    "+test=lut",
-   "+test=reset_core,reset_pulse,reset_write",
-   "+test=reset_port,reset_port_pulse",
+   "+test=reset_core,reset_pulse,reset_write,reset_access,stray_reset",
+   "+test=reset_port,reset_port_pulse,reset_readback",
    "+test=random +seed=1",
    "+test=sweep"
   ],

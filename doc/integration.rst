@@ -2,24 +2,23 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``tau`` in the processor top.
-They cover both revisions of the block: the base layout, and the late change
-that moves the tau bus to the north edge. Each comes in two metal revisions:
-metal revision 0 as released in 1.1, and metal revision 1 of release 1.2,
-which changes two points of function in the metal layers alone (section
-"Metal revision 1" below). The ports, registers and handshake are in the
-interface notes, and the function in the specification.
+They cover both layouts of revision 2 of the block: the base layout, and the
+late change that moves the tau bus to the north edge. Revision 2 is new in
+every layer and replaces revisions 0 and 1 (section "Revisions" below). The
+ports, registers and handshake are in the interface notes, and the function
+in the specification.
 
 Hand-off views
 --------------
 
-``make`` builds every view of both revisions from the committed sources, and
+``make`` builds every view of both layouts from the committed sources, and
 ``make signoff`` then judges both. Nothing below is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - base revision
+     - base layout
      - late change
      - command
    * - layout (GDS)
@@ -70,7 +69,7 @@ west to east on the south and north edges, in bit order.
    :header-rows: 1
 
    * - pins
-     - base revision
+     - base layout
      - late change
    * - ``tower_data``, ``tower_valid``, ``tower_first``
      - west edge, M6, over the ring macros
@@ -105,7 +104,7 @@ alternating, each net every 12.288 um. The top must feed them from M8 straps
 of each net that are at most 25 um apart over the block, with the outermost
 of each net within 12.5 um of the north and south core edges, and at least
 0.9 um wide where they cross. This is tighter than the 30 um and 15 um stated
-up to release 1.2, whose views are unchanged in release 1.3. A top built to
+up to release 1.2. A top built to
 the old rule leaves the block's own drop at 1.89% at stream power, and the
 chip then misses 3% with the top's full share.
 
@@ -167,7 +166,7 @@ of 320 to 350 ps at SS, the ``reg_clk`` tree by a chain of root buffers, and
 the port registers lie within 30 ps of the core mean. At FF the constraints
 count from our own mean, which is far earlier, as is the top's. The SDC
 files in the hand-off views are written at SS, so they carry the widened
-budgets. The late change keeps the clock tree of the base revision unchanged.
+budgets. The late change keeps the clock tree of the base layout unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -176,25 +175,25 @@ budgets. The late change keeps the clock tree of the base revision unchanged.
      - SS
      - FF
    * - ``clk`` mean arrival at registers
-     - 326.4 ps
-     - 189.5 ps
+     - 329.4 ps
+     - 190.9 ps
    * - ``clk`` insertion delay, latest sink
-     - 344.5 ps
+     - 339.0 ps
      -
    * - ``clk`` skew over every sink
-     - 41.8 ps
+     - 36.1 ps
      -
    * - port registers, farthest from the mean
-     - 8.9 ps
+     - 12.0 ps
      -
    * - ``reg_clk`` mean arrival
-     - 337.2 ps
+     - 337.7 ps
      -
 
-These figures come from ``make check-clock`` in the clean-clone run of
-release 1.1. The 45 spare flops are sinks of the core tree and are counted
-in them. The macro clock pins are tapped 14 to 25 ps ahead of the flops that
-drive them, for hold at their inputs.
+These figures come from ``make check-clock`` on the revision 2 layout (run
+record "Revision 2: the register port across a core reset"). The 45 spare flops are sinks of the core tree
+and are counted in them. The macro clock pins are tapped 17 to 26 ps ahead
+of the flops that drive them, for hold at their inputs.
 
 Hold margin at the ports
 ------------------------
@@ -251,22 +250,22 @@ Spare cells
 The base carries 45 groups of spare gates for changes in the metal layers
 alone (``doc/spares.rpt`` lists each cell with its place). Their inputs are
 tied low by tie cells of their group and their outputs are open; the spare
-flops are sinks of the core clock tree. They are part of both revisions'
+flops are sinks of the core clock tree. They are part of both layouts'
 netlists and layouts, and they add no port.
 
 Scan
 ----
 
-There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,264 or
-1,265 cells. Chain 0 starts with the 94 flops of the register clock domain,
+There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``, of 1,267 or
+1,268 cells. Chain 0 starts with the 127 flops of the register clock domain,
 then a lockup latch, then core flops. Chains 0 to 2 invert from input to
 output, because ASAP7's scan flop has only an inverted output. The four reset
-synchroniser flops with an asynchronous clear and the 45 spare flops are
-not on any chain. The two
-flops behind each of them are scanned. Each ``scan_out`` is gated by
+synchroniser flops with an asynchronous clear, the register port's three
+core-up flops, which ``rst_n`` clears, and the 45 spare flops are not on any
+chain. The two flops behind each synchroniser are scanned. Each ``scan_out`` is gated by
 ``scan_en``, so it is 0 in function mode. Shift runs at 10 ns with
 ``test_mode`` and ``scan_en`` at 1. The late change moves no flop, so its
-chains are those of the base revision.
+chains are those of the base layout.
 
 Late change
 -----------
@@ -278,7 +277,7 @@ with its own functional constraints. Only the tau bus differs.
    :header-rows: 1
 
    * - item
-     - base revision
+     - base layout
      - late change
    * - tau bus pins
      - 131, east edge, M4
@@ -290,72 +289,49 @@ with its own functional constraints. Only the tau bus differs.
      - 357 ps
      - 428 ps
    * - standard cells (taps and fill left out)
-     - 65,511
-     - 65,576
+     - 66,022
+     - 66,166
    * - cells added, resized, moved
      -
-     - 65 added, 76 resized, 131 moved of 65,576 (0.41%)
+     - 144 added, 85 resized, 46 moved of 66,166 (0.42%)
    * - clock tree, macros, flops, other pins
      -
      - unchanged (sign-off ``frozen``)
 
-The 131 output buffers (``output4974`` to ``output5104``) move under their
+The 131 output buffers (``output4972`` to ``output5102``) move under their
 new pins, and repair adds buffers on the longer nets between them and the
-sorter's output flops. The list of those buffers that sign-off lets move is
+sorter's output flops and may resize the moved buffers. Every other cell is
+kept from repair. The list of those buffers that sign-off lets move is
 generated from the base layout (``signoff/tau-eco.frozen.toml``).
 
-Metal revision 1
-----------------
+Revisions
+---------
 
-Metal revision 1 is made on each routed layout of release 1.1 by one script
-(``flow/metal.tcl``), with every cell, the placement, the clock tree, the pins
-and the outline as released. The block's views for the top are those of its
-revision, and the top needs no change but the new masks.
+Revision 2 replaces revisions 0 and 1 (releases 1.0 to 1.3). Its outline,
+pins, supply straps and M7 bands are those of revision 1, so the top's
+floorplan and routing need no change. Every mask layer is new, and the top
+must take revision 2's views, since the cells, the netlist, the timing models
+and the abstract's obstructions all differ.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - metal revision 0 (release 1.1)
-     - metal revision 1 (release 1.2)
-   * - base revision
-     - ``build/flow/final/``
-     - ``build/metal/base/``
-   * - late change
-     - ``build/eco/``
-     - ``build/metal/eco/``
+     - revision 1 (releases 1.2 and 1.3)
+     - revision 2
    * - ID register (``0x0000``)
-     - ``0x7A01_0003``
      - ``0x7A01_0103``
+     - ``0x7A01_0203``
+   * - register access across ``rst_n``
+     - can be acknowledged from a done that the core's reset cleared
+     - acknowledged only from the access performed after the release
    * - framing error count
-     - one for each stray word
-     - one for each run of consecutive stray words
-   * - mask layers that differ from metal revision 0
-     -
-     - M1, V1, M2, V2, M3, V3, M4, V4 and M5
-   * - layers as in metal revision 0
-     -
-     - every base layer, V0, and V5 to V9, M6 to M9 and Pad
+     - one for each run of consecutive stray words, the mark in a spare flop
+       off the scan chains
+     - the same, the mark in a scanned control flop
    * - spare cells used
-     -
-     - 7 of 675 spare gates (``doc/spares-metal.rpt``,
-       ``doc/spares-eco-metal.rpt``)
-   * - nets routed again
-     -
-     - 16, all on M1 to M5
-
-Each revision has its own GDS, netlist, LEF, Liberty, SPEF and SDC, made
-by ``make metal`` in the revision's folder: ``tau_top.gds``, ``tau_top.def``,
-``tau_top.v``, ``tau_top_physical.v`` and the three SPEF files, and under
-``views/`` the LEF, the three timing models and the three mode SDC files. The
-pins are those of metal revision 0. The abstract's obstructions on M1 to M5
-follow the new routes, the timing models differ from metal revision 0 by at
-most 1.6 ps at SS and 0.7 ps at FF, and the mode SDC files may name another
-register port flop of the same arrival as the reference of the register
-port's budgets. These figures compare the views of the build of commit
-eca359e. The used spare flop is
-off the scan chains, so the chains are as in metal revision 0, and after a
-scan test ``rst_n`` must be applied before the framing error count is used.
+     - 7 of 675 spare gates
+     - none
 
 Estimates
 ---------

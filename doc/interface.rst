@@ -209,7 +209,11 @@ the cycle it takes the request, raises a busy level, performs the access, holds
 the read data and raises a done level. When the port sees done it loads
 ``reg_rdata``, raises ``reg_ack`` and lowers its request level. The core then
 lowers done and, a cycle later, busy. The port takes a new request only when
-it sees busy and done both low.
+it sees busy and done both low. From the fall of ``rst_n`` to the third rising
+edge of ``reg_clk`` after its rise, a done that the port sees may predate the
+core's reset, so the port then lowers its request level without an
+acknowledge. It takes the request again after that window, once busy and
+done are both low.
 
 Registers
 ---------
@@ -228,11 +232,10 @@ have no effect. Writes to read-only registers are ignored.
      - access
      - reset value
    * - ``0x0000``
-     - ID, metal revision and ``LANES``
-     - [31:16] ``0x7A01``, [15:8] metal revision, [7:0] ``LANES``
+     - ID, revision and ``LANES``
+     - [31:16] ``0x7A01``, [15:8] revision, [7:0] ``LANES``
      - read
-     - ``0x7A01_0003`` in metal revision 0, ``0x7A01_0103`` in metal
-       revision 1
+     - ``0x7A01_0203``
    * - ``0x0001``
      - seed threshold
      - [8:0]
@@ -279,10 +282,30 @@ have no effect. Writes to read-only registers are ignored.
      - read
      -
 
-Software tells the metal revisions apart by ID bits [15:8] and should read
-the fields rather than compare the whole word. The framing error count counts
-each stray word in metal revision 0 and each run of stray words in metal
-revision 1 (specification, section "Framing errors").
+Software tells the revisions apart by ID bits [15:8] and should read the
+fields rather than compare the whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - layouts
+     - differs from revision 2
+   * - 0
+     - releases 1.0 and 1.1
+     - The framing error count counts each stray word, not each run. An
+       access across ``rst_n`` can be acknowledged from a done that the core's
+       reset has cleared, so a write can be lost and a read can return the
+       value from before the reset or, for a LUT readback, zero.
+   * - 1
+     - metal revision 1 of those layouts, releases 1.2 and 1.3
+     - An access across ``rst_n`` as in revision 0.
+   * - 2
+     - every layer new, with revision 1's change in the RTL
+     -
+
+On revisions 0 and 1, software that pulses ``rst_n`` while it accesses the
+registers should read back what it wrote once the core is out of reset.
 
 A write to ``0x1000 + 2k + 1`` commits the 64-bit entry ``{wdata, staging}``
 to entry ``k`` of every lane's LUT. The usual sequence is a write to
@@ -314,7 +337,7 @@ Requests that meet
        lane reads nothing, and completes within one event frame.
    * - counter clear and increment in the same cycle
      - The counter ends at the increment of that cycle, so no count is lost.
-   * - framing error count cleared during a stray run (metal revision 1)
+   * - framing error count cleared during a stray run
      - A clear does not end the run, so the later words of a run that began
        before the clear add nothing. If the run's first word adds its one in
        the clear's own cycle, the count ends at 1.
@@ -326,9 +349,13 @@ Requests that meet
        event. Between these the order is free, but an event never mixes old
        and new thresholds.
    * - register access across ``rst_n``
-     - No request is taken while the core is in reset. An access whose done
-       had not reached the port is performed again after the release, then
-       acknowledged. This is safe because every write in the map is
+     - No request is taken while the core is in reset. An access that is not
+       acknowledged when the core takes the reset is performed again after
+       the release, then acknowledged, so a write acknowledged after that edge
+       is in force and a read gives the value after the reset. ``reg_ack``
+       does not rise from the fall of ``rst_n`` to the third rising edge of
+       ``reg_clk`` after its rise, so the earliest acknowledge after a reset
+       comes at the fourth. This is safe because every write in the map is
        idempotent (a repeated clear may also clear counts made in between).
        The LUT staging word survives the reset, so a repeated commit writes
        the same 64-bit entry as the first one. A threshold write whose acknowledge

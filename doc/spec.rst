@@ -45,8 +45,8 @@ Parameters
      - calibration lanes, each with its own LUT macro (3 to 6 allowed)
    * - ID register
      - ``0x7A01_RRLL``
-     - block code ``0x7A01``, ``RR`` the metal revision (``00`` in the layouts
-       of release 1.1, ``01`` in metal revision 1), ``LL`` is ``LANES``
+     - block code ``0x7A01``, ``RR`` the revision (``02``, section
+       "Revisions"), ``LL`` is ``LANES``
 
 ``LANES`` is chosen to bring the placed standard-cell count nearest the
 planned 50,000. Every count came out above it, and three lanes gave the
@@ -453,23 +453,19 @@ framing error count rises by one and the event count by two.
 
 A word without ``tower_first`` is a stray word when it comes in cycle 156 or
 later of the last accepted event, or when no event has been accepted since
-the core reset. Stray words are otherwise ignored. How they count depends on
-the metal revision, which the ID register gives in bits [15:8]:
-
-* Metal revision 0 (the layouts of release 1.1): every stray word adds one
-  to the framing error count.
-* Metal revision 1: a stray word adds one only when the word sampled in the
-  cycle before was not a stray word, so a run of consecutive stray words
-  counts once. An idle cycle (``tower_valid`` low, whatever ``tower_first``
-  is), a word of an event and a core reset each end a run.
+the core reset. Stray words are otherwise ignored. A stray word adds one to
+the framing error count only when the word sampled in the cycle before was
+not a stray word, so a run of consecutive stray words counts once. An idle
+cycle (``tower_valid`` low, whatever ``tower_first`` is), a word of an event
+and a core reset each end a run.
 
 A link that resynchronises can send long runs of valid words without
 ``tower_first``, and a count per word then says nothing of how often the link
-failed. In revision 1 an event's own framing error and a run that starts
+failed. An event's own framing error and a run that starts
 right after its cycle 155 count separately. For example, event A sends its
 144 words and the link then sends words without ``tower_first`` in cycles 144
 to 200: cycle 144 adds one as A's error and cycles 156 to 200 add one more as
-a run, where revision 0 counts 46.
+a run, where revision 0, which counted every stray word, counts 46.
 
 The event count adds one for every accepted ``tower_first``.
 
@@ -491,8 +487,8 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register port alone.
-Each reset pin clears a two-flop reset synchroniser asynchronously, and those
-flops are the only ones with an asynchronous reset. Its output then passes
+Each reset pin clears a two-flop reset synchroniser asynchronously. Its
+output then passes
 two plain flops on the same clock before it reaches the control flops, so the
 control flops see both the assertion and the release on a clock edge. The
 reset can then never change inside the setup window of a control flop, such
@@ -502,8 +498,32 @@ synchronously, and datapath flops have no reset. Clocks run during reset.
 Counting the first rising edge of the domain's clock after its reset pin falls
 as edge 1, the control flops take the reset at edge 3. Until then the domain
 runs as normal, so an access or a LUT commit that the core performs at edge 1
-or 2 completes cleanly. A pulse shorter than a clock period is still caught
-by the synchroniser's asynchronous clear.
+or 2 takes effect, and the reset at edge 3 then undoes a threshold write. The
+register port does not acknowledge it (see below), so it is performed again
+after the release and acknowledged then. A pulse shorter than a clock period
+is still caught by the synchroniser's asynchronous clear.
+
+The register port sees the core's done through a two-flop synchroniser on
+``reg_clk``, so a done that the core raised before its reset can reach the
+port up to two ``reg_clk`` edges after the reset has cleared it. The port
+must not acknowledge from it. ``rst_n`` therefore also clears three flops in
+the port asynchronously, which release at the third rising edge of
+``reg_clk`` after ``rst_n`` rises. By then the core has left its reset and
+the synchroniser holds only samples taken after the core took it. These and
+the synchronisers' first two flops are the only flops with an asynchronous
+reset. While they are clear, a done that the port sees lowers its request
+level and loads the read data without an acknowledge. The port takes the
+request again an edge after they release, when busy and done show the core
+after its reset, and once both are low. The core takes its reset at
+least two ``clk`` periods (1,786 ps) after ``rst_n`` falls, and the path
+from ``rst_n`` through these flops' clear to the acknowledge flop is an input
+buffer, the clear-to-output arc and two gates, so an acknowledge at the
+``reg_clk`` edge where these flops clear still comes before the core's
+reset. Only the
+acknowledge flop reads them, so a fall of ``rst_n`` at a ``reg_clk`` edge can
+decide that edge's acknowledge either way but can never split it from the
+read data or the request level. ``reg_rdata`` shows loaded data only with an
+acknowledge, and otherwise keeps the data of the last one.
 
 A core reset sets configuration to its defaults, counters to zero and every
 pipeline empty. LUT and ring contents and the LUT staging word are kept. The
@@ -515,8 +535,8 @@ are ignored, ``tau_valid`` stays low and no register access is taken. Counting
 the first rising edge of ``clk`` that samples ``rst_n`` high as edge 1, a
 ``tower_first`` sampled at edge 5 or later is accepted and one sampled at
 edges 1 to 4 is ignored without an error count. Ignored words are not stray
-words. In metal revision 1 the flop that marks a stray run is a control flop
-and takes the reset with the others, so a stray word sampled at edge 5 or
+words. The flop that marks a stray run is a control flop and takes the reset
+with the others, so a stray word sampled at edge 5 or
 later after the release starts a new run. A register port reset leaves a run
 alone.
 
@@ -624,27 +644,12 @@ DFT
 
 Twelve mux-D scan chains within 10% of each other in length are stitched by
 location after global placement. The register-domain flops head chain 0,
-followed by a lockup latch. Reset synchroniser flops are not scanned because
-no ASAP7 scan flop has an asynchronous reset. In test mode the synchronised
+followed by a lockup latch. Reset synchroniser flops and the register port's
+three core-up flops are not scanned because no ASAP7 scan flop has an
+asynchronous reset. No pattern generation has been run, so no coverage
+figure is given. In test mode the synchronised
 resets are bypassed by the reset pins, and clock gates take ``scan_en`` on
 their test enable. No chain ends on a synchroniser's first stage.
-
-Metal revision 1 keeps the stray-run mark in a spare flop, which has no scan
-input, so the chains and the shift test stay as built. In shift and capture
-that flop loads the stray decode of the scanned port flops on every ``clk``
-pulse, or zero when ``rst_n`` is low in capture, so its state is unknown
-after a test session, and ``rst_n`` must be applied in function mode before
-the framing error count is used. With one capture pulse its output is
-unknown in every pattern that presents a stray word, which hides the faults
-of the flop, of its three-gate data cone and of the AND-OR gate that combines
-it with the stray decode, and makes the captured framing error flop unknown
-in those patterns. That loses 36 stuck-at faults, both values on each of the
-18 pins of the five spare cells and of the AND-OR gate's changed input, a
-count of pins rather than a fault simulation. The
-counter's own increment logic keeps its coverage, because the framing error
-flop is scanned. Patterns with two capture pulses reach the hidden faults. No
-pattern generation has been run on either revision, so no coverage figure is
-given.
 
 Floorplan
 ---------
@@ -798,9 +803,8 @@ and the reach at each build; the final layout's copy is ``doc/spares.rpt``,
 and sign-off checks that the committed copy equals the rebuilt one. The
 floorplan check counts the groups, checks each one's cells, ties, open
 outputs and clock, and the reach, and rejects a layout with a group removed.
-A metal revision lists the spares it uses, with what each now does, in its
-own spare report (``doc/spares-metal.rpt`` and ``doc/spares-eco-metal.rpt``).
-The floorplan check reads that list, expects each used spare to drive logic
+A metal revision lists the spares it uses, with what each then does, in its
+own spare report. The floorplan check reads that list, expects each used spare to drive logic
 and every other spare to be as built, and rejects a layout whose spares do
 not match the list in either direction.
 
@@ -919,7 +923,7 @@ Late change
 
 The top's next floorplan moves the tau bus to the east half of the north
 edge with an output delay of 491 ps (55% of the period) and raises the tower
-input delay to 428 ps (48%). The base revision keeps the current budgets,
+input delay to 428 ps (48%). The base layout keeps the current budgets,
 and the change is made as an ECO on its routed database. The ECO has its
 own functional constraints with the new budgets, and the other modes keep
 theirs.
@@ -939,64 +943,27 @@ theirs.
   flop with more than 70 ps of setup slack to spare.
 
 The ECO's netlist is proved equivalent to the unchanged RTL, and its layout
-is signed off with the same limits as the base revision.
+is signed off with the same limits as the base layout.
 
-Metal revision 1
-----------------
+Revisions
+---------
 
-Release 1.2 changes two points of function on both layouts of release 1.1 in
-the metal and via layers alone: stray runs in the framing error count
-(section "Framing errors") and the metal revision in the ID register. Every
-cell, the placement, the clock tree and the pins stay as released, and so do
-M6, M7, V5 and V6, which carry the supply straps and the top's reserved
-tracks, with every layer above them. The released layouts stay in the
-hand-off as metal revision 0. The RTL stays frozen; the change is a patch
-(``eco/metal/revision1.patch``) that the build applies to copies of the RTL,
-the model and the benches.
+The ID register gives the revision in bits [15:8].
 
-The gate change comes from the cones of the two changed registers, found by
-the registers' names, and takes seven spare cells from the nearest groups.
-One script (``flow/metal.tcl``) serves both layouts, and on both it chose the
-same cells.
+* Revision 0 is the pair of layouts of releases 1.0 and 1.1.
+* Revision 1 (releases 1.2 and 1.3) changed two points of function on both
+  layouts of revision 0 in the metal and via layers alone, on spare cells:
+  stray runs in the framing error count (section "Framing errors") and the
+  revision in the ID register.
+* Revision 2 is this design. It mends the register port across a core reset
+  (section "Resets") and carries revision 1's change in its RTL.
 
-.. list-table:: Gate change
-   :header-rows: 1
-
-   * - register
-     - before
-     - after
-   * - ``u_rx.framing_error``
-     - reset release AND (stray OR the event's first fault), with the stray
-       term an AND-OR input on valid, not first and not running
-     - the stray term's third input is ``!running && !stray_q`` from a spare
-       ``AO22`` in place of ``!running``
-   * - ``u_rx.stray_q`` (new)
-     -
-     - the spare flop of group r3c5, whose data is reset release AND valid AND
-       not first AND not running, from two spare ``NAND2`` and a spare
-       ``NOR2``
-   * - ``u_config.read_data_q[8]``
-     - the inverter of the other read-data terms
-     - a spare ``NAND2`` of those terms and the complement of the ID register
-       select, made by a spare inverter from the select (the term that sets
-       bit 16 of the ID)
-
-The group r3c5 lies 10.4 um from the framing error logic and r1c5 3.2 um from
-the read data bit. The inverter that drove read data bit 8 is left in place
-with its output open. Its input is still on its net, so the spare report does
-not count it as free.
-
-Only the nets whose connections change are routed again, 16 on each layout,
-on M1 to M5 with vias V1 to V4. None of them may have had wiring on M6 or M7,
-so two signals come from other copies of the same net. The reset release is
-taken from the copy ``net6305`` of the reset buffer tree, since the copy at
-the framing error flop runs on M7, and the ID select's own complement, which
-runs on M6, is replaced by the spare inverter. Every other net is held as
-special wiring while the changed nets are routed, and its wiring in the
-revision's DEF is the parent's, unchanged.
-
-The revision's own netlist is proved equivalent to the patched RTL, and its
-layout is judged by sign-off with the limits of its parent. The frozen check compares
-each revision with its parent as rebuilt, and a manifest of each parent's
-base layers, written from the layouts released in 1.1, shows that the rebuilt
-parent has not drifted.
+Revisions 0 and 1 acknowledge an access from a done that is still in the
+port's synchroniser when the core takes its reset. A threshold write is then
+lost, and a read returns the value from before the reset or, for a LUT
+readback, zero. The mend needs three flops on ``reg_clk`` with an
+asynchronous clear from ``rst_n`` and 32 more flops for the read data. Every
+spare flop is a plain flop on the core clock, so no change in the metal
+layers alone can make it. Revision 2 is therefore new in every layer, built
+by the same flow from the RTL, and its own spare-cell groups are kept for a
+later change in metal.

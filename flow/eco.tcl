@@ -11,7 +11,8 @@ set db [ord::get_db]
 
 # START STATE
 # Every cell is locked, so that legalisation moves only the cells that this change adds or moves, and
-# the clock tree is kept from repair. Repair works to zero margin, so that cells with slack to spare
+# every cell but the moved output buffers is kept from repair. Left free, repair sizes cells all over
+# the core to mend a few tau paths. Repair works to zero margin, so that cells with slack to spare
 # are left as they are.
 set eco_setup_margin 0
 set eco_hold_margin 0
@@ -23,6 +24,7 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
   if {![$master isBlock] && [$master getName] ne $tap_master} {
     dict set start_cells [$inst getName] [list [$master getName] [$inst getLocation]]
+    $inst setDoNotTouch 1
   }
   $inst setPlacementStatus LOCKED
 }
@@ -75,6 +77,7 @@ foreach name $tau_pins {
   foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { error "$name has no output buffer" }
   $driver setPlacementStatus PLACED
+  $driver setDoNotTouch 0
   $driver setLocation [dbu [dict get $pin_x $name]] [dbu $buffer_y]
   lappend moved $driver
   foreach term [$driver getITerms] {
@@ -87,7 +90,8 @@ foreach name $tau_pins {
 puts "eco: [llength $tau_pins] tau pins on the north edge, [llength $moved] output buffers moved"
 
 # REPAIR
-# Only the moved nets can fail. Cells that repair adds are placed and free to move.
+# Only the moved nets can fail. Cells that repair adds are placed and free to move, and the moved
+# buffers may be resized.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin

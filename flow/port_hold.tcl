@@ -48,14 +48,15 @@ for {set round 1} {$round <= $port_hold_rounds} {incr round} {
       -net_name port_hold_net_$added -location [list [microns $x] [microns $y]]
     incr added
   }
+
+  # Each round is judged on a legal placement, since legalising can cost a port a few tenths of a ps.
+  detailed_placement
   estimate_parasitics -placement
   puts "port hold: round $round, [dict size $endpoints] endpoints under $port_hold_target ps, $added buffers so far"
 }
 
-# LEGALISE
-detailed_placement
+# LEGALITY
 check_placement -verbose
-estimate_parasitics -placement
 
 # REPORT
 # Worst hold slack at FF of each input port before and after, on placement estimates.

@@ -71,6 +71,16 @@ foreach inst [concat $register_flops $core_flops] {
   if {$cleared || [clock_port [[$source findITerm CLK] getNet]] ne $own} { dict set first_stages [$inst getName] 1 }
 }
 
+# The last flop of an order that is no synchroniser first stage moves to its end.
+proc end_off_first_stage {order} {
+  global first_stages
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![dict exists $first_stages [[lindex $order $index] getName]]} break
+  }
+  if {$index < 0} { error "scan: every flop of an order is a synchroniser first stage" }
+  return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
 # CHAIN ORDER
 # Core flops are cut into horizontal strips of equal length from south to north, chain 0 at the south
 # beside the register port. Each strip is walked as a serpentine of four sub-rows.
@@ -101,15 +111,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set count [expr {$chain == 0 ? $head_core : [lindex $sizes $chain]}]
   set strip [serpentine [lrange $by_y $start [expr {$start + $count - 1}]] 4]
   incr start $count
-  # Move a synchroniser's first stage off the end of the chain.
-  set last [expr {[llength $strip] - 1}]
-  while {$last > 0 && [dict exists $first_stages [[lindex $strip end] getName]]} {
-    set strip [lreplace $strip $last-1 $last [lindex $strip $last] [lindex $strip $last-1]]
-    incr last -1
-  }
-  lappend chains $strip
+  lappend chains [end_off_first_stage $strip]
 }
-set register_order [serpentine $register_flops 1]
+# The last register-domain flop feeds the lockup latch, so it may not be a first stage either.
+set register_order [end_off_first_stage [serpentine $register_flops 1]]
 
 # STITCH
 proc output_net {inst pin} {

@@ -302,4 +302,34 @@ package tau_model_pkg;
     endfunction
   endclass
 
+  // FRAMING ERROR COUNT AND ID
+
+  localparam int unsigned REVISION = 2;   // ID bits [15:8]
+
+  function automatic logic [31:0] id_value(int unsigned lanes);
+    return {16'h7a01, 8'(REVISION), 8'(lanes)};
+  endfunction
+
+  // A run of consecutive stray words adds one to the framing error count, at its first word.
+  // Every cycle that the core samples goes through sample(), so an idle cycle or an event word
+  // ends a run, and a core reset ends it through reset().
+  class stray_run_model;
+    bit previous_stray;
+
+    function new();
+      previous_stray = 0;
+    endfunction
+
+    function void reset();
+      previous_stray = 0;
+    endfunction
+
+    function int unsigned sample(bit stray);
+      int unsigned added;
+      added = (stray && !previous_stray) ? 1 : 0;
+      previous_stray = stray;
+      return added;
+    endfunction
+  endclass
+
 endpackage

@@ -2,6 +2,8 @@
 module reg_port (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        core_rst_pin_n,
+  input  logic        test_mode,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -36,40 +38,77 @@ module reg_port (
     .q   (done_sync)
   );
 
+  // CORE RESET
+
+  // The core takes its reset two or three clk cycles after rst_n falls, and the done synchroniser
+  // can still hold a done from before it for two reg_clk edges. rst_n clears these flops at once,
+  // and they release at the third reg_clk edge after it rises, when the core has left its reset and
+  // the synchroniser holds only samples taken after the core took it. Until then no access is
+  // acknowledged. These flops have an asynchronous reset, so they stay off the scan chains.
+  logic [2:0] core_up_q;
+  logic       core_up;
+
+  always_ff @(posedge reg_clk or negedge core_rst_pin_n) begin
+    if (!core_rst_pin_n) begin
+      core_up_q <= 3'b000;
+    end else begin
+      core_up_q <= {core_up_q[1:0], 1'b1};
+    end
+  end
+
+  // Test mode takes the pin directly
+  assign core_up = test_mode ? core_rst_pin_n : core_up_q[2];
+
   // HANDSHAKE
 
   // After reset the port waits until a request in flight has shown up as busy
   logic [3:0]  settle_q;
+  logic        core_seen_up_q;
   logic        reg_req_q;
   logic        req_level_q;
   logic        ack_q;
-  logic [31:0] rdata_q;
+  logic [31:0] data_q;
+  logic [31:0] shown_q;
   logic        take;
-  logic        complete;
+  logic        seen;
 
-  assign take = settle_q[3] & reg_req_q & ~req_level_q & ~ack_q & ~busy_sync & ~done_sync;
-  assign complete = req_level_q & done_sync;
+  // A done that is seen ends the request level and loads the read data. It raises reg_ack only
+  // when the core has not been reset since, and otherwise the request is taken again once the core
+  // is idle. core_up reaches ack_q alone, so a reset that falls at an edge cannot split the port.
+  // A request dropped that way is taken again only after core_up has been seen for an edge: until
+  // then busy and done may still show the reset while the core repeats the request it held.
+  assign take = settle_q[3] & core_seen_up_q & reg_req_q & ~req_level_q & ~ack_q & ~busy_sync & ~done_sync;
+  assign seen = req_level_q & done_sync;
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       settle_q <= 4'd0;
+      core_seen_up_q <= 1'b0;
       reg_req_q <= 1'b0;
       req_level_q <= 1'b0;
       ack_q <= 1'b0;
-      rdata_q <= 32'd0;
+      data_q <= 32'd0;
+      shown_q <= 32'd0;
     end else begin
       settle_q <= {settle_q[2:0], 1'b1};
+      core_seen_up_q <= core_up;
       reg_req_q <= reg_req;
       if (take) begin
         req_level_q <= 1'b1;
-      end else if (complete) begin
+      end else if (seen) begin
         req_level_q <= 1'b0;
       end
-      if (complete) begin
+      if (seen & core_up) begin
         ack_q <= 1'b1;
-        rdata_q <= core_read_data;
       end else if (!reg_req_q) begin
         ack_q <= 1'b0;
+      end
+      if (seen) begin
+        data_q <= core_read_data;
+      end
+      // reg_rdata keeps the acknowledged data once reg_ack falls, whatever data_q takes later
+      if (ack_q) begin
+        shown_q <= data_q;
       end
     end
   end
@@ -93,6 +132,6 @@ module reg_port (
   assign held_addr = held_addr_q;
   assign held_wdata = held_wdata_q;
   assign reg_ack = ack_q;
-  assign reg_rdata = rdata_q;
+  assign reg_rdata = ack_q ? data_q : shown_q;
 
 endmodule

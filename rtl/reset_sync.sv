@@ -10,7 +10,7 @@ module reset_sync (
   logic stage2_q;
   logic settled;
 
-  // These are the only flops with an asynchronous reset, so they stay off the scan chains
+  // These flops have an asynchronous reset, so they stay off the scan chains
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1_q <= 1'b0;

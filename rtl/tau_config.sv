@@ -30,7 +30,7 @@ module tau_config #(
   input  logic [LANES-1:0][31:0] lut_half_word
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h7A01, 8'h00, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h7A01, 8'h02, 8'(LANES)};  // revision 2
 
   // REQUEST
 

@@ -197,6 +197,8 @@ module tau_top
   reg_port u_port (
     .reg_clk        (reg_clk),
     .rst_n          (reg_rst_n_sync),
+    .core_rst_pin_n (rst_n),
+    .test_mode      (test_mode),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -58,6 +58,7 @@ module tower_rx (
   logic [7:0] cycle_q;
   logic       running_q;
   logic       error_q;
+  logic       stray_q;
   logic       start;
   logic       stray;
   logic       live;
@@ -79,14 +80,16 @@ module tower_rx (
       cycle_q <= 8'd0;
       running_q <= 1'b0;
       error_q <= 1'b0;
+      stray_q <= 1'b0;
       event_start <= 1'b0;
       framing_error <= 1'b0;
     end else begin
       cycle_q <= cycle_next;
       running_q <= continuing;
       error_q <= running_q && (error_q || fault);
+      stray_q <= stray;
       event_start <= start;
-      framing_error <= (fault && !error_q) || stray;
+      framing_error <= (fault && !error_q) || (stray && !stray_q);
     end
   end
 

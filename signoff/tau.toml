@@ -75,13 +75,13 @@ reason = "busy and done levels of the core back to the register port"
 [[crossing]]
 scheme = "qualified"
 from = ["u_port.held_*", "u_config.read_data_q*"]
-reason = "address, data and direction held while the request is up, read data held while done is up"
+reason = "address, data and direction held while the request is up, read data held while done is up and acknowledged only on a done sampled after the core's last reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through the reset synchronisers"
+reason = "asynchronous resets, released through the reset synchronisers and the register port's core-up flops"
 
 [[crossing]]
 scheme = "other"

@@ -16,7 +16,7 @@ module tau_tb;
   localparam logic [15:0] ADDRESS_STAGING = 16'h0020;
   localparam logic [15:0] ADDRESS_LUT = 16'h1000;
   localparam logic [15:0] ADDRESS_READBACK = 16'h2000;
-  localparam logic [31:0] ID_VALUE = 32'h7a01_0003;
+  localparam logic [31:0] ID_VALUE = 32'h7a01_0203;
 
   // TIMING
   localparam int FIRST_OUTPUT_CYCLE = 170;
@@ -32,6 +32,7 @@ module tau_tb;
   localparam int FIRST_TOWER_EDGE = 5;     // first edge after the release that accepts tower_first
   localparam int PORT_RESET_EDGE = 3;      // reg_clk edge after reg_rst_n falls at which the port takes it
   localparam int FIRST_REQUEST_EDGE = 8;   // first reg_clk edge after the release that samples reg_req
+  localparam int FIRST_ACK_EDGE = 4;       // first reg_clk edge after rst_n rises at which reg_ack may rise
 
   typedef enum {
     KIND_ID, KIND_SEED, KIND_MERGE, KIND_EVENTS, KIND_OVERFLOWS, KIND_FRAMING, KIND_STAGING,
@@ -129,7 +130,9 @@ module tau_tb;
   function automatic void fail(string message);
     failures++;
     $display("BENCH FAIL [%0.3f ns, clk edge %0d] %s", $realtime, edge_count, message);
+    // The stop must fail the run's exit status too, as the end of a failing run does
     if (failures >= failure_limit) begin
+      $error("%s: stopped after %0d failures", test_name, failures);
       $display("BENCH FAIL %s stopped after %0d failures", test_name, failures);
       $finish;
     end
@@ -143,6 +146,8 @@ module tau_tb;
   counter_model     overflow_counter = new("overflow count");
   counter_model     framing_counter = new("framing error count");
   counter_read_t    counter_reads [$];
+  stray_run_model   strays = new();
+  int unsigned      framing_added = 0;    // increments since the last core reset, clears aside
 
   tau_event_model model = new();
 
@@ -217,6 +222,9 @@ module tau_tb;
   int unsigned core_take_countdown = 0;
   bit          core_in_reset = 0;
   longint      core_reset_edge = 0;
+  realtime     core_reset_time = 0.0;   // the clk edge at which the core took the latest reset
+  realtime     rst_fall_time = -1.0;
+  realtime     rst_rise_time = -1.0;
   longint      core_release_edge = 0;
   bit          output_checks_on = 0;
 
@@ -244,9 +252,13 @@ module tau_tb;
   // edges that see rst_n high then count again from the first one after the fall.
   always @(negedge rst_n) begin
     rst_high_edges = 0;
+    rst_fall_time = $realtime;
     if (core_take_countdown == 0)
       core_take_countdown = CORE_RESET_EDGE;
   end
+
+  always @(posedge rst_n)
+    rst_rise_time = $realtime;
 
   // Edges before the take run as normal, so the take edge still checks the outputs left by
   // the edge before it. Its own inputs are lost to the reset.
@@ -288,6 +300,7 @@ module tau_tb;
   function automatic void core_reset();
     settle_counter_reads(1);
     core_reset_edge = edge_count;
+    core_reset_time = $realtime;
     in_flight = 0;
     pending_outputs.delete();
     last_word_edges.delete();
@@ -295,12 +308,18 @@ module tau_tb;
     event_counter.reset(edge_count);
     overflow_counter.reset(edge_count);
     framing_counter.reset(edge_count);
+    strays.reset();
+    framing_added = 0;
     seed_register = 10;
     merge_register = 20;
     void'(thresholds.push(10, 20, edge_count, edge_count));
   endfunction
 
   function automatic void sample_tower_bus();
+    if (strays.sample(!in_flight && tower_valid === 1'b1 && tower_first !== 1'b1) > 0) begin
+      framing_counter.add(edge_count, edge_count + 20, 1, 1);
+      framing_added++;
+    end
     if (in_flight) begin
       event_cycle = int'(edge_count - event_start);
       if (event_cycle <= 143) begin
@@ -315,11 +334,8 @@ module tau_tb;
       end
       if (event_cycle == 155)
         finish_event();
-    end else if (tower_valid === 1'b1) begin
-      if (tower_first === 1'b1)
-        start_event();
-      else
-        framing_counter.add(edge_count, edge_count + 20, 1, 1);
+    end else if (tower_valid === 1'b1 && tower_first === 1'b1) begin
+      start_event();
     end
   endfunction
 
@@ -339,6 +355,7 @@ module tau_tb;
       return;
     event_error = 1;
     framing_counter.add(edge_count, event_start + 185, 1, 1);
+    framing_added++;
   endfunction
 
   // Every threshold and LUT state that the event may have seen gives one expected pair.
@@ -518,6 +535,20 @@ module tau_tb;
     ack_rises++;
     ack_rise_edge = edge_count;
     ack_rise_time = $realtime;
+    if (register_checks_on && core_in_reset)
+      fail($sformatf("%s: reg_ack rose while the core is in reset, taken at clk edge %0d", test_name,
+                     core_reset_edge));
+
+    // A fall of rst_n at the very edge may decide that edge's acknowledge either way
+    if (register_checks_on && rst_fall_time >= 0.0 && rst_fall_time < $realtime) begin
+      if (rst_n !== 1'b1)
+        fail($sformatf("%s: reg_ack rose %0.3f ns after rst_n fell, with rst_n still low", test_name,
+                       $realtime - rst_fall_time));
+      else if ($realtime - rst_rise_time < (FIRST_ACK_EDGE - 1) * REG_PERIOD_NS - 0.001)
+        fail($sformatf("%s: reg_ack rose at reg_clk edge %0d after rst_n rose (%0.3f ns), before edge %0d", test_name,
+                       int'($ceil(($realtime - rst_rise_time) / REG_PERIOD_NS)), $realtime - rst_rise_time,
+                       FIRST_ACK_EDGE));
+    end
   end
 
   // The port runs as normal up to the edge at which it takes the reset, and its outputs are
@@ -1043,7 +1074,7 @@ module tau_tb;
     reg_rst_n = 1'b1;
     repeat (3) @(posedge reg_clk);
     read_register(ADDRESS_ID, value);
-    if (value[31:8] == ID_VALUE[31:8] && value[7:0] >= 3 && value[7:0] <= 6)
+    if (value[31:16] == ID_VALUE[31:16] && value[7:0] >= 3 && value[7:0] <= 6)
       lanes = value[7:0];
   endtask
 
@@ -1801,6 +1832,339 @@ module tau_tb;
         fail($sformatf("%s: stray tower_first in cycle 150 gave %0d output pairs, %0d with tau_error, expected 2 and 1",
                        test_name, events_checked - checked_before, error_events_checked - voided_before));
     end
+  endtask
+
+  // STRAY RUNS
+
+  typedef struct {
+    logic [31:0] framing;
+    logic [31:0] events;
+    int unsigned model_framing;
+    int unsigned model_events;
+  } count_mark_t;
+
+  function automatic void push_strays(int count);
+    for (int index = 0; index < count; index++)
+      push_cycle(1'b1, 1'b0, noise_word());
+  endfunction
+
+  // Both counts of the core and of the model, once the bus is idle
+  task automatic mark_counts(output count_mark_t mark);
+    wait_idle();
+    read_register(ADDRESS_FRAMING, mark.framing);
+    read_register(ADDRESS_EVENTS, mark.events);
+    mark.model_framing = framing_added;
+    mark.model_events = events_accepted;
+  endtask
+
+  // The model must give the hand-worked rise of both counts before the core is held to it.
+  task automatic expect_counts(inout count_mark_t mark, input int unsigned errors, input int unsigned events,
+                               input string what);
+    count_mark_t now;
+    mark_counts(now);
+    if (now.model_framing - mark.model_framing != errors || now.model_events - mark.model_events != events)
+      fail($sformatf("%s: model counts %0d framing errors and %0d events for %s, expected %0d and %0d", test_name,
+                     now.model_framing - mark.model_framing, now.model_events - mark.model_events, what, errors,
+                     events));
+    if (now.framing - mark.framing !== 32'(errors) || now.events - mark.events !== 32'(events))
+      fail($sformatf("%s: %s gave %0d framing errors and %0d events, expected %0d and %0d", test_name, what,
+                     now.framing - mark.framing, now.events - mark.events, errors, events));
+    mark = now;
+  endtask
+
+  task automatic test_stray_runs();
+    count_mark_t mark;
+    mark_counts(mark);
+
+    push_idle(20);
+    push_strays(1);
+    push_idle(100);
+    push_strays(2);
+    push_idle(100);
+    push_strays(2500);
+    expect_counts(mark, 3, 0, "runs of one, two and 2500 strays");
+
+    // Split by exactly one cycle without a word
+    push_strays(1);
+    push_idle(1);
+    push_strays(1);
+    expect_counts(mark, 2, 0, "two strays with one idle cycle between them");
+    for (int run = 0; run < 5; run++) begin
+      push_strays(3);
+      push_idle(1);
+    end
+    expect_counts(mark, 5, 0, "five runs of three strays with one idle cycle after each");
+    push_strays(4);
+    push_cycle(1'b0, 1'b1, noise_word());
+    push_strays(4);
+    expect_counts(mark, 2, 0, "two runs split by tower_first without tower_valid");
+  endtask
+
+  // Event cycles count from event A's tower_first at cycle 0
+  task automatic test_stray_events();
+    tower_event  quiet;
+    tower_event  flat;
+    count_mark_t mark;
+    quiet = new();
+    quiet.pack();
+    flat = flat_event(200);
+    mark_counts(mark);
+
+    // Strays after cycle 155 of a good event
+    push_words(quiet, 0, 143, 1);
+    push_idle(12);
+    push_strays(1);
+    expect_counts(mark, 1, 1, "a stray in cycle 156");
+    push_words(quiet, 0, 143, 1);
+    push_idle(12);
+    push_strays(5);
+    expect_counts(mark, 1, 1, "strays in cycles 156 to 160");
+    push_words(quiet, 0, 143, 1);
+    push_idle(13);
+    push_strays(244);
+    expect_counts(mark, 1, 1, "strays in cycles 157 to 400");
+    push_event(quiet, 156);
+    push_event(quiet, 156);
+    expect_counts(mark, 0, 2, "the next event in cycle 156");
+
+    // An error of the event and a run from its cycle 156 count apart
+    push_words(flat, 0, 143, 1);
+    push_strays(57);
+    expect_counts(mark, 2, 1, "words without tower_first in cycles 144 to 200");
+    push_words(flat, 0, 142, 1);
+    push_idle(13);
+    push_strays(145);
+    expect_counts(mark, 2, 1, "a gap in cycle 143 and strays in cycles 156 to 300");
+    push_words(flat, 0, 143, 1);
+    push_idle(6);
+    push_strays(1);
+    push_idle(5);
+    push_strays(5);
+    expect_counts(mark, 2, 1, "a word without tower_first in cycle 150 and strays in cycles 156 to 160");
+    push_words(flat, 0, 143, 1);
+    push_idle(11);
+    push_strays(2);
+    expect_counts(mark, 2, 1, "words without tower_first in cycles 155 and 156");
+
+    // Runs ended by an accepted tower_first
+    push_strays(10);
+    push_event(quiet, 156);
+    expect_counts(mark, 1, 1, "ten strays and an event");
+    push_strays(10);
+    push_words(quiet, 0, 143, 1);
+    push_idle(12);
+    push_strays(5);
+    expect_counts(mark, 2, 1, "ten strays, an event and strays in its cycles 156 to 160");
+    push_strays(10);
+    push_words(quiet, 0, 143, 1);
+    push_strays(17);
+    expect_counts(mark, 3, 1, "ten strays, an event and words without tower_first in its cycles 144 to 160");
+    push_words(quiet, 0, 143, 1);
+    push_idle(12);
+    push_strays(1);
+    push_event(quiet, 156);
+    expect_counts(mark, 1, 2, "a stray in cycle 156 and the next event in cycle 157");
+  endtask
+
+  // Cycles still count from event A after a rejected tower_first
+  task automatic test_stray_rejected();
+    tower_event  quiet;
+    tower_event  other;
+    count_mark_t mark;
+    quiet = new();
+    quiet.pack();
+    other = flat_event(120);
+    mark_counts(mark);
+
+    push_words(quiet, 0, 143, 1);
+    push_idle(11);
+    push_words(other, 0, 143, 1);
+    expect_counts(mark, 2, 1, "the next event a cycle early, in cycles 155 to 298");
+    push_words(quiet, 0, 99, 1);
+    push_words(other, 0, 143, 1);
+    expect_counts(mark, 2, 1, "the next event in cycles 100 to 243");
+    push_words(quiet, 0, 143, 1);
+    push_idle(6);
+    push_cycle(1'b1, 1'b1, other.words[0]);
+    push_idle(5);
+    push_strays(12);
+    push_event(other, 156);
+    expect_counts(mark, 2, 2, "tower_first in cycle 150, strays in cycles 156 to 167 and an event in cycle 168");
+    push_words(quiet, 0, 143, 1);
+    push_idle(12);
+    push_event(other, 156);
+    expect_counts(mark, 0, 2, "the next event in cycles 156 to 299");
+  endtask
+
+  // Offsets count clk edges from the first one after rst_n falls (0), so edge n after the
+  // release is at low_edges + n - 1. A word is pushed for every edge from 100 edges before
+  // the fall to 300 after the release, and starts is the offset of a tower_first (or -1000).
+  task automatic strays_across_reset(input int low_edges, input int first, input int last, input int starts,
+                                     input int unsigned errors, input string what);
+    longint      start;
+    longint      fall;
+    longint      reset_before;
+    count_mark_t mark;
+    wait_idle();
+    wait_clk_edge(edge_count + 1);
+    start = edge_count + 2;
+    fall = start + 100;
+    for (longint at = start; at <= fall + low_edges + 300; at++) begin
+      int offset;
+      offset = int'(at - fall);
+      if (offset == starts)
+        push_cycle(1'b1, 1'b1, noise_word());
+      else if (offset >= first && offset <= last)
+        push_cycle(1'b1, 1'b0, noise_word());
+      else
+        push_idle(1);
+    end
+
+    reset_before = core_reset_edge;
+    pulse_core_reset(fall - 1, 0.3, low_edges, 0.5);
+    while (core_reset_edge == reset_before)
+      @(posedge clk);
+    mark.framing = 0;
+    mark.events = 0;
+    mark.model_framing = framing_added;
+    mark.model_events = events_accepted;
+    expect_counts(mark, errors, 0, what);
+  endtask
+
+  task automatic test_stray_reset();
+    count_mark_t mark;
+
+    // rst_n low for 20 edges, so release edges 1 to 5 are offsets 20 to 24
+    strays_across_reset(20, -100, 124, -1000, 1, "strays from before rst_n falls to after release edge 5");
+    strays_across_reset(20, 20, 23, -1000, 0, "strays at release edges 1 to 4");
+    strays_across_reset(20, 23, 24, -1000, 1, "strays at release edges 4 and 5");
+    strays_across_reset(20, 0, 1, -1000, 0, "strays at the two edges after rst_n falls");
+    strays_across_reset(20, 23, 165, 22, 1, "tower_first at release edge 3 and words at edges 4 to 146");
+
+    // A pulse between two edges, and one of reg_rst_n
+    strays_across_reset(0, -50, 60, -1000, 1, "strays across an rst_n pulse between two edges");
+    mark_counts(mark);
+    push_strays(600);
+    pulse_port_reset(reg_edge_count + 20, 2.0, 3.0);
+    expect_counts(mark, 1, 0, "600 strays across a reg_rst_n pulse");
+  endtask
+
+  // The take edge of a clear raised at a falling reg_clk edge is known, as for a timed commit.
+  // The run's first stray adds one landing edges after the edge that clears the count.
+  task automatic timed_clear(input int landing, output logic [31:0] value);
+    longint      request_edge;
+    longint      take_edge;
+    longint      first;
+    longint      done_edge;
+    logic [31:0] read_data;
+    bit          acknowledged;
+    real         phase;
+    wait_idle();
+
+    // The request level then rises well away from a clk edge
+    do begin
+      @(negedge reg_clk);
+      phase = ($realtime + 1.5 * REG_PERIOD_NS - last_edge_time) / period_ns;
+      phase = phase - $floor(phase);
+    end while (phase < 0.1 || phase > 0.9);
+    reg_addr <= ADDRESS_FRAMING;
+    reg_write <= 1'b1;
+    reg_wdata <= 32'h0;
+    reg_req <= 1'b1;
+    request_edge = edge_count;
+    take_edge = clk_edge_after(1.5 * REG_PERIOD_NS) + 3;
+
+    // The count clears at the edge after the take, and a stray sampled at edge n adds one at n + 2
+    first = take_edge + 1 + landing - 2;
+    push_idle(int'(first - edge_count) - 2);
+    push_strays(300);
+    complete_request("write 0012", read_data, acknowledged, done_edge);
+    writes_done++;
+    if (!acknowledged)
+      fail($sformatf("%s: write 0012 not acknowledged", test_name));
+    note_write_done(ADDRESS_FRAMING, 32'h0, -1, request_edge, done_edge);
+    wait_idle();
+    read_register(ADDRESS_FRAMING, value);
+  endtask
+
+  // A clear leaves the run going, so the words after it add nothing
+  task automatic test_stray_clear();
+    logic [31:0] value;
+    wait_idle();
+
+    push_strays(1600);
+    wait_clocks(200);
+    write_register(ADDRESS_FRAMING, 32'hffff_ffff);
+    read_register(ADDRESS_FRAMING, value);
+    if (value !== 32'd0)
+      fail($sformatf("%s: framing error count %0d inside a run cleared after it began, expected 0", test_name, value));
+    wait_idle();
+    read_register(ADDRESS_FRAMING, value);
+    if (value !== 32'd0)
+      fail($sformatf("%s: framing error count %0d after a run cleared inside it, expected 0", test_name, value));
+
+    push_strays(1600);
+    push_idle(1);
+    push_strays(1);
+    wait_clocks(200);
+    write_register(ADDRESS_FRAMING, 32'h0);
+    wait_idle();
+    read_register(ADDRESS_FRAMING, value);
+    if (value !== 32'd1)
+      fail($sformatf("%s: framing error count %0d after a cleared run, one idle cycle and a stray, expected 1",
+                     test_name, value));
+
+    write_register(ADDRESS_FRAMING, 32'h0);
+    push_strays(200);
+    wait_idle();
+    read_register(ADDRESS_FRAMING, value);
+    if (value !== 32'd1)
+      fail($sformatf("%s: framing error count %0d after a clear and a run, expected 1", test_name, value));
+
+    // The clear and the run's one increment in the same cycle, and a cycle apart
+    for (int landing = -2; landing <= 1; landing++) begin
+      timed_clear(landing, value);
+      if (value !== 32'(landing >= 0))
+        fail($sformatf("%s: framing error count %0d after a run whose increment lands %0d edges after the clear, %s %0d",
+                       test_name, value, landing, "expected", landing >= 0));
+    end
+  endtask
+
+  task automatic test_id_register();
+    tower_event  quiet;
+    logic [31:0] value;
+    quiet = new();
+    quiet.pack();
+
+    if (id_value(lanes) !== ID_VALUE)
+      fail($sformatf("%s: model gives ID %08h, expected %08h", test_name, id_value(lanes), ID_VALUE));
+    read_register(ADDRESS_ID, value);
+    if (value[15:8] !== 8'(REVISION))
+      fail($sformatf("%s: ID bits [15:8] read %02h, revision %02h", test_name, value[15:8], REVISION));
+
+    // During an event and during a stray run
+    push_event(quiet, 156);
+    wait_event_cycle(events_accepted + 1, 20);
+    check_register(ADDRESS_ID);
+    wait_idle();
+    push_strays(400);
+    wait_clocks(50);
+    check_register(ADDRESS_ID);
+    wait_idle();
+
+    // After writes, next to an unmapped address, and after a core reset
+    write_register(ADDRESS_ID, 32'h0000_0000);
+    check_register(ADDRESS_ID);
+    write_register(ADDRESS_ID, 32'hffff_ffff);
+    check_register(ADDRESS_ID);
+    check_register(16'h0003);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clocks(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    check_register(ADDRESS_ID);
+    check_counters();
   endtask
 
   function automatic string early_rows(tower_event item, int unsigned seed_threshold, int unsigned merge_threshold);
@@ -2876,15 +3240,15 @@ module tau_tb;
     check_counters();
   endtask
 
-  // Threshold writes across rst_n. An acknowledge that rises before the release belongs to the
-  // write that the core performed before the reset, which the reset undoes. A later one belongs
-  // to the write performed again after the release, which stands. The fall is placed after a clk
-  // edge counted either from the edge at which the core writes the register without a reset, or
-  // from the edge at or before the rise of reg_ack.
+  // Threshold writes across rst_n. An acknowledge that rises before the core takes the reset
+  // belongs to the write that the core performed before it, which the reset undoes. Any later one
+  // must come after the release and belongs to the write performed again, which stands. The fall
+  // is placed after a clk edge counted either from the edge at which the core writes the register
+  // without a reset, or from the edge at or before the rise of reg_ack.
   localparam int RESET_WRITE_HOLD = 48;     // clk edges with rst_n low, longer than a done crossing
 
   int unsigned ack_edges_from_raise = 0;    // rising reg_clk edges from a write's raise to its reg_ack
-  int unsigned landed [int];                // acknowledges before the release, by the edge they land at
+  int unsigned landed [int];                // acknowledges before the take, by the edge they land at
   int unsigned writes_repeated = 0;
 
   task automatic write_across_reset(input logic [15:0] address, input logic [31:0] value, input bit from_ack,
@@ -2907,7 +3271,7 @@ module tau_tb;
     int unsigned rises;
     bit          acknowledged;
     bit          read_acknowledged;
-    bit          before_release;
+    bit          before_take;
     int          landing;
     string       outcome;
     defaults = (address == ADDRESS_SEED) ? 32'd10 : 32'd20;
@@ -2966,10 +3330,10 @@ module tau_tb;
 
     // Edge n after the fall is the first clk edge at or after the rise of reg_ack
     landing = int'(rise_edge - fall_edge) + 1;
-    before_release = (rise_edge < core_release_edge);
-    outcome = "after the release";
-    if (before_release) begin
-      outcome = "before the release";
+    before_take = (ack_rise_time < core_reset_time);
+    outcome = "after the take";
+    if (before_take) begin
+      outcome = "before the take";
       if (landed.exists(landing))
         landed[landing]++;
       else
@@ -2979,8 +3343,8 @@ module tau_tb;
     end else begin
       writes_repeated++;
       if (rise_edge < core_release_edge + FIRST_TOWER_EDGE)
-        fail($sformatf("%s: write %04h acknowledged at clk edge %0d, before the core may take it after the release at %0d",
-                       test_name, address, rise_edge, core_release_edge));
+        fail($sformatf("%s: write %04h acknowledged at clk edge %0d, after the take at %0d and before the core may take it after the release at %0d",
+                       test_name, address, rise_edge, core_reset_edge, core_release_edge));
       note_write_done(address, value, record, request_edge, done_edge);
       expected = value;
     end
@@ -3028,16 +3392,316 @@ module tau_tb;
       write_across_reset(position[0] ? ADDRESS_MERGE : ADDRESS_SEED, position[0] ? 32'(100 - position) : 32'(40 - position),
                          1'b0, position);
 
-    // The acknowledge lands from four edges before the fall to seven edges after it
+    // rst_n falls from six clk edges before the expected acknowledge to four edges after it
     for (int position = -3; position <= 7; position++)
       write_across_reset(position[0] ? ADDRESS_MERGE : ADDRESS_SEED, position[0] ? 32'(200 + position) : 32'(60 + position),
                          1'b1, position);
 
-    for (int landing = 0; landing <= CORE_RESET_EDGE + 1; landing++)
-      if (!landed.exists(landing))
-        fail($sformatf("%s: no acknowledge of a write landed at edge %0d after rst_n fell", test_name, landing));
+    // The sweep must reach an acknowledge that rises within about a clk cycle before the fall
+    if (!landed.exists(0) && !landed.exists(1))
+      fail($sformatf("%s: no acknowledge of a write landed at edge 0 or 1 after rst_n fell", test_name));
     if (writes_repeated == 0)
       fail($sformatf("%s: no write was performed again after the release", test_name));
+  endtask
+
+  // ACCESSES ACROSS RST_N
+
+  // Every fall of rst_n from the raise of reg_req to past the acknowledge of an idle access, in
+  // 1 ns steps. The raise comes at a fraction of a nanosecond after a falling reg_clk edge that
+  // changes from step to step, and the phase of reg_clk against clk walks on its own.
+  localparam int  ACCESS_SHORT_HOLD = 5;     // clk periods of the short rst_n pulse
+  localparam real ACCESS_PAST_ACK_NS = 3.0;  // the sweep ends this long after an idle acknowledge
+  localparam int  ACCESS_ENTRY = 254;        // LUT entry that the readbacks return
+  localparam int  PHASE_BINS = 8;
+
+  typedef enum {ACCESS_WRITE, ACCESS_READ, ACCESS_READBACK, ACCESS_COUNT} access_kind_t;
+
+  int unsigned access_step = 0;
+
+  // The access starts from an idle port, and rst_n falls fall_ns after reg_req rises (none for a
+  // negative fall_ns) and stays low for hold clk periods. The fall is kept off the clk edges, so
+  // that the edge at which the core takes the reset is known. An event given as follow starts at
+  // the first edge that accepts tower_first after the release.
+  task automatic cut_access(input bit write, input logic [15:0] address, input logic [31:0] data, input real fall_ns,
+                            input int hold, output logic [31:0] read_data, output bit before_take,
+                            output real round_trip_ns, output int phase_bin, input tower_event follow = null);
+    realtime     raise_time;
+    real         lead_ns;
+    real         fall_phase;
+    longint      request_edge;
+    longint      done_edge;
+    int unsigned rises;
+    int          record;
+    bit          acknowledged;
+    string       access;
+    string       what;
+    access = "read";
+    if (write)
+      access = "write";
+    what = $sformatf("%s %04h without a reset", access, address);
+    if (fall_ns >= 0.0)
+      what = $sformatf("%s %04h with rst_n falling %0.0f ns after reg_req for %0d clk periods", access, address, fall_ns,
+                       hold);
+    lead_ns = 0.05 + 0.07 * (access_step % 13);
+    access_step++;
+
+    repeat (2) @(posedge reg_clk);
+    @(negedge reg_clk);
+    #(lead_ns);
+    reg_addr <= address;
+    reg_write <= write;
+    reg_wdata <= write ? data : 32'h0;
+    reg_req <= 1'b1;
+    raise_time = $realtime;
+    request_edge = edge_count;
+    phase_bin = int'($floor((raise_time - last_edge_time) / period_ns * PHASE_BINS)) % PHASE_BINS;
+    record = write ? note_write_request(address, data, request_edge) : -1;
+    rises = ack_rises;
+
+    // Fall time against the next clk edges
+    fall_phase = (raise_time + fall_ns - last_edge_time) / period_ns;
+    fall_phase = fall_phase - $floor(fall_phase);
+    if (fall_phase < 0.03 || fall_phase > 0.97)
+      fall_ns += 0.06;
+
+    fork
+      begin
+        wait_acknowledge(what, read_data, acknowledged, done_edge);
+        release_request(acknowledged);
+      end
+      if (fall_ns >= 0.0) begin
+        #(fall_ns);
+        rst_n = 1'b0;
+        #(hold * period_ns);
+        rst_n = 1'b1;
+      end
+      if (fall_ns >= 0.0 && follow != null) begin
+        #(fall_ns);
+        while (!(core_in_reset && rst_high_edges == FIRST_TOWER_EDGE - 2)) begin
+          @(posedge clk);
+          #0.001;
+        end
+        push_event(follow, 156);
+      end
+    join
+    while (core_in_reset)
+      @(posedge clk);
+    repeat (2) @(posedge reg_clk);
+
+    round_trip_ns = ack_rise_time - raise_time;
+    before_take = (fall_ns < 0.0 || ack_rise_time < core_reset_time);
+    if (!acknowledged)
+      fail($sformatf("%s: %s: no reg_ack", test_name, what));
+    else if (ack_rises != rises + 1)
+      fail($sformatf("%s: %s: reg_ack rose %0d times", test_name, what, ack_rises - rises));
+    if (write && acknowledged && read_data !== 32'h0)
+      fail($sformatf("%s: %s returned reg_rdata %08h", test_name, what, read_data));
+
+    // The reset undoes a write acknowledged before it, and the bench has cleared the register
+    if (write && before_take && fall_ns >= 0.0)
+      thresholds.acknowledge(record, ack_rise_edge);
+    else if (write)
+      note_write_done(address, data, record, request_edge, done_edge);
+    if (write)
+      writes_done++;
+    else
+      reads_checked++;
+  endtask
+
+  function automatic string acknowledge_outcome(bit before_take);
+    if (before_take)
+      return "acknowledged before the take";
+    return "acknowledged after it";
+  endfunction
+
+  // A threshold reads back as written after an acknowledge that came after the take, and as the
+  // default after one that came before it. A threshold or counter read gives the value from before
+  // the take or from after the release, as its acknowledge falls. A readback gives the entry either
+  // way.
+  task automatic access_step_at(input access_kind_t kind, input real fall_ns, input int hold,
+                                output bit before_take, output real round_trip_ns, output int phase_bin);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] defaults;
+    logic [31:0] expected;
+    logic [31:0] read_data;
+    logic [31:0] readback;
+    longint      request_edge;
+    longint      done_edge;
+    bit          acknowledged;
+    int unsigned lane;
+    int unsigned half;
+    int unsigned held;
+    string       outcome;
+    address = access_step[0] ? ADDRESS_MERGE : ADDRESS_SEED;
+    defaults = access_step[0] ? 32'd20 : 32'd10;
+    value = access_step[0] ? 32'(1000 + access_step % 4000) : 32'(30 + access_step % 400);
+    lane = access_step % lanes;
+    half = (access_step / lanes) % 2;
+
+    case (kind)
+      ACCESS_WRITE: begin
+        cut_access(1'b1, address, value, fall_ns, hold, read_data, before_take, round_trip_ns, phase_bin);
+        outcome = acknowledge_outcome(before_take);
+        expected = (before_take && fall_ns >= 0.0) ? defaults : value;
+        fetch_register(address, readback, acknowledged, request_edge, done_edge);
+        reads_checked++;
+        if (acknowledged && readback !== expected)
+          fail($sformatf("%s: write %04h of %0d with rst_n falling %0.0f ns after reg_req for %0d clk periods, %s, reads %0d, expected %0d",
+                         test_name, address, value, fall_ns, hold, outcome, readback, expected));
+      end
+      ACCESS_READ: begin
+        write_register(address, value);
+        cut_access(1'b0, address, 32'h0, fall_ns, hold, read_data, before_take, round_trip_ns, phase_bin);
+        outcome = acknowledge_outcome(before_take);
+        expected = (before_take || fall_ns < 0.0) ? value : defaults;
+        if (read_data !== expected)
+          fail($sformatf("%s: read %04h holding %0d with rst_n falling %0.0f ns after reg_req for %0d clk periods, %s, returned %0d, expected %0d",
+                         test_name, address, value, fall_ns, hold, outcome, read_data, expected));
+      end
+      ACCESS_COUNT: begin
+        // One stray word, so that the count before the take is not the zero after it
+        push_cycle(1'b1, 1'b0, noise_word());
+        wait_clocks(4);
+        held = framing_added;
+        cut_access(1'b0, ADDRESS_FRAMING, 32'h0, fall_ns, hold, read_data, before_take, round_trip_ns, phase_bin);
+        outcome = acknowledge_outcome(before_take);
+        expected = (before_take || fall_ns < 0.0) ? held : 0;
+        if (read_data !== expected)
+          fail($sformatf("%s: framing count read holding %0d with rst_n falling %0.0f ns after reg_req for %0d clk periods, %s, returned %0d, expected %0d",
+                         test_name, held, fall_ns, hold, outcome, read_data, expected));
+      end
+      default: begin
+        address = ADDRESS_READBACK + 16'(lane * 16'h0200) + 16'(2 * ACCESS_ENTRY + half);
+        cut_access(1'b0, address, 32'h0, fall_ns, hold, read_data, before_take, round_trip_ns, phase_bin);
+        outcome = acknowledge_outcome(before_take);
+        expected = lut_register[ACCESS_ENTRY][32 * half +: 32];
+        if (read_data !== expected)
+          fail($sformatf("%s: readback %04h with rst_n falling %0.0f ns after reg_req for %0d clk periods, %s, returned %08h, expected %08h",
+                         test_name, address, fall_ns, hold, outcome, read_data, expected));
+      end
+    endcase
+  endtask
+
+  task automatic test_reset_access();
+    string names [4] = '{"threshold write", "threshold read", "LUT readback", "framing count read"};
+    int    holds [2] = '{ACCESS_SHORT_HOLD, RESET_WRITE_HOLD};
+    load_entry(ACCESS_ENTRY, 64'h5a17_c3e9_0f1e_2d3c);
+
+    for (int kind = 0; kind < 4; kind++) begin
+      real longest_ns;
+      int  last_ns;
+      int  step_ns;
+
+      // Counter reads take every second fall, which keeps the run well inside its watchdog
+      step_ns = (kind == ACCESS_COUNT) ? 2 : 1;
+
+      // Idle round trips, raise of reg_req to rise of reg_ack
+      longest_ns = 0.0;
+      for (int trial = 0; trial < 4; trial++) begin
+        bit  before_take;
+        real round_trip_ns;
+        int  phase_bin;
+        access_step_at(access_kind_t'(kind), -1.0, 0, before_take, round_trip_ns, phase_bin);
+        if (round_trip_ns > longest_ns)
+          longest_ns = round_trip_ns;
+      end
+      last_ns = int'($ceil(longest_ns + ACCESS_PAST_ACK_NS));
+
+      foreach (holds[index]) begin
+        int unsigned before_count;
+        int unsigned after_count;
+        bit          phases [PHASE_BINS];
+        int unsigned phase_count;
+        before_count = 0;
+        after_count = 0;
+        foreach (phases[bin])
+          phases[bin] = 0;
+        for (int fall_ns = 0; fall_ns <= last_ns; fall_ns += step_ns) begin
+          bit  before_take;
+          real round_trip_ns;
+          int  phase_bin;
+          access_step_at(access_kind_t'(kind), real'(fall_ns), holds[index], before_take, round_trip_ns, phase_bin);
+          if (before_take)
+            before_count++;
+          else
+            after_count++;
+          phases[phase_bin] = 1;
+        end
+        phase_count = 0;
+        foreach (phases[bin])
+          phase_count += phases[bin];
+        $display("%s: %s, rst_n low %0d clk periods, falls 0 to %0d ns in %0d ns steps (idle reg_ack %0.1f ns): %0d before the take, %0d after, %0d of %0d clk phases",
+                 test_name, names[kind], holds[index], last_ns, step_ns, longest_ns, before_count, after_count,
+                 phase_count, PHASE_BINS);
+        if (before_count == 0)
+          fail($sformatf("%s: %s with rst_n low for %0d clk periods: the sweep has no acknowledge before the take",
+                         test_name, names[kind], holds[index]));
+        if (after_count == 0)
+          fail($sformatf("%s: %s with rst_n low for %0d clk periods: the sweep has no acknowledge after the take",
+                         test_name, names[kind], holds[index]));
+      end
+    end
+  endtask
+
+  // READBACK ACROSS RST_N WITH BUSY LANES
+
+  // A readback cut by a short rst_n pulse, as in reset_access, while a dense event that starts at
+  // the first edge after the release fills the lanes. A readback that the core performs again
+  // after the release then waits for lane 0, which the compactor fills first, and reg_ack must
+  // still come with the entry.
+  localparam int  READBACK_DENSITY = 70;     // percent of towers with noise in the dense events
+  localparam real READBACK_LAST_FALL_NS = 48.0;   // past the idle reg_ack, about 44 ns after reg_req
+
+  task automatic test_reset_readback();
+    tower_event  dense [$];
+    bench_random random;
+    int unsigned before_count;
+    int unsigned after_count;
+    random = new(seed + 21);
+    for (int number = 0; number < 3; number++) begin
+      tower_event item;
+      item = new();
+      item.add_noise(random, READBACK_DENSITY, 60);
+      item.pack();
+      plan_lut(item, 10, 20);
+      dense.push_back(item);
+    end
+    load_lut(5);
+    load_entry(ACCESS_ENTRY, 64'h5a17_c3e9_0f1e_2d3c);
+
+    before_count = 0;
+    after_count = 0;
+    for (int step = 0; 0.5 * step <= READBACK_LAST_FALL_NS; step++) begin
+      real         fall_ns;
+      int unsigned half;
+      logic [15:0] address;
+      logic [31:0] read_data;
+      logic [31:0] expected;
+      bit          before_take;
+      real         round_trip_ns;
+      int          phase_bin;
+      fall_ns = 0.5 * step;
+      half = step % 2;
+      address = ADDRESS_READBACK + 16'(2 * ACCESS_ENTRY + half);
+      wait_idle();
+      cut_access(1'b0, address, 32'h0, fall_ns, ACCESS_SHORT_HOLD, read_data, before_take, round_trip_ns, phase_bin,
+                 dense[step % dense.size()]);
+      expected = lut_register[ACCESS_ENTRY][32 * half +: 32];
+      if (read_data !== expected)
+        fail($sformatf("%s: readback %04h with rst_n falling %0.1f ns after reg_req for %0d clk periods and an event after the release, %s, returned %08h, expected %08h",
+                       test_name, address, fall_ns, ACCESS_SHORT_HOLD, acknowledge_outcome(before_take), read_data,
+                       expected));
+      if (before_take)
+        before_count++;
+      else
+        after_count++;
+    end
+    $display("%s: LUT readback, rst_n low %0d clk periods, falls 0 to %0.0f ns in 0.5 ns steps, dense event after the release: %0d before the take, %0d after",
+             test_name, ACCESS_SHORT_HOLD, READBACK_LAST_FALL_NS, before_count, after_count);
+    if (before_count == 0 || after_count == 0)
+      fail($sformatf("%s: the sweep has %0d acknowledges before the take and %0d after it", test_name, before_count,
+                     after_count));
   endtask
 
   // Random traffic and register accesses
@@ -3244,8 +3908,16 @@ module tau_tb;
       "reset_pulse": test_reset_pulse();
       "reset_port_pulse": test_reset_port_pulse();
       "reset_write": test_reset_write();
+      "reset_access": test_reset_access();
+      "reset_readback": test_reset_readback();
       "random": test_random();
       "sweep": test_sweep();
+      "stray_runs": test_stray_runs();
+      "stray_events": test_stray_events();
+      "stray_rejected": test_stray_rejected();
+      "stray_reset": test_stray_reset();
+      "stray_clear": test_stray_clear();
+      "id_register": test_id_register();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

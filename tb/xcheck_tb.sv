@@ -12,7 +12,7 @@ module xcheck_tb;
   localparam int  READ_AT = 150;         // clk edges after the core release
   localparam int  RUN_AFTER = 400;       // clk edges after the core release
   localparam int  ACK_TIMEOUT = 40;      // reg_clk edges
-  localparam logic [31:0] ID_VALUE = 32'h7a01_0003;
+  localparam logic [31:0] ID_VALUE = 32'h7a01_0203;
 
   // PORTS
   // Every input but the clocks starts unknown.
