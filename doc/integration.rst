@@ -114,17 +114,18 @@ chip then misses 3% with the top's full share.
    * - figure, TT, 893 ps
      - value
    * - power over the workload's event stream
-     - 79.4 mW (113.5 mA)
-   * - power over the dense events of the bench, a bound
+     - 79.4 mW (113.4 mA)
+   * - power over the dense events of the bench, a bound (revision 1)
      - 86.6 mW (123.7 mA)
-   * - power over the whole workload run, mostly the LUT load with an idle core
+   * - power over the whole workload run, mostly the LUT load with an idle
+       core (revision 1)
      - 66.5 mW
    * - block's own static drop at stream power, fed at the 25 um crossings
-     - 1.425% VDD, 1.233% VSS (the worst phase of the rows that was run)
+     - 1.424% VDD, 1.232% VSS (the worst phase of the rows that was run)
    * - block's share of the 3% limit
      - 1.86% on each rail
    * - top's share, from the bumps to our M7 pins
-     - 1.14 points (7.98 mV), under 70.3 milliohm at 113.5 mA, 64.5 milliohm at 123.7 mA
+     - 1.14 points (7.98 mV), under 70.3 milliohm at 113.4 mA, 64.5 milliohm at 123.7 mA
 
 The block's own drop at stream power depends on the M8 pitch and on where
 the rows fall over the ring macros on the west edge:
@@ -149,8 +150,11 @@ the rows fall over the ring macros on the west edge:
      - 1.094%
      - 1.000%
 
-The figures come from sign-off's power and ir checks of release 1.3 (run
-record "Release 1.3"). The derivation and the drop at other pitches are in
+The stream power and the drop at 25 um come from the sign-off of revision 2
+(run record "Revision 2: the register port across a core reset"), and the
+other figures from sign-off's power and ir checks of revision 1 in release
+1.3 (run record "Release 1.3: power and IR drop at operating activity"),
+whose grid, macros and feed revision 2 keeps. The derivation and the drop at other pitches are in
 the specification (section "Power, routing and clock tree"). The power
 includes 1.5 mW on each LUT macro and 1.0 mW on each ring macro on top of
 their typical views, and the worst drop is at a ring macro's supply pin.
@@ -203,13 +207,13 @@ functional SDC, is the margin that the block leaves to a top that times it
 with its views. Every input port's paths keep at least 15 ps at FF in the
 block's own sign-off, for the 4 to 6 ps by which flat timing at a top can
 read a block's hold worse than the block alone. Figures are the worst of each
-group in the base revision's sign-off of release 1.1, function mode, read
+group in the base layout's sign-off of revision 2, function mode, read
 from its table of endpoint slacks by ``scripts/port_hold_groups.sh``; the
 scan port figures are from shift mode. That table holds the worst path into
 each endpoint, so a port path that is not the worst into its register does
 not show there; the flow's final stage measures every input port's paths
-on its own extraction (``build/flow/final/ports.rpt``), and reads 18.8 ps at
-worst (``reg_addr[10]``, ``reg_wdata[29]``). Capture mode gives the same
+on its own extraction (``build/flow/final/ports.rpt``), and reads 18.7 ps at
+worst (``reg_wdata[18]``). Capture mode gives the same
 input figures as function mode.
 
 .. list-table::
@@ -219,26 +223,27 @@ input figures as function mode.
      - hold slack, FF
      - hold slack, SS
    * - ``reg_addr``, ``reg_wdata``, ``reg_write``, ``reg_req``
-     - +17.3 ps (``reg_wdata[29]``)
-     - +56.3 ps
+     - +18.4 ps (``reg_wdata[18]``)
+     - +55.0 ps
    * - ``tower_data``, ``tower_valid``, ``tower_first``
-     - +20.2 ps (``tower_data[337]``)
-     - +69.8 ps
+     - +20.7 ps (``tower_data[288]``)
+     - +74.3 ps
    * - ``scan_in`` (shift mode)
-     - +19.1 ps (``scan_in[7]``)
-     - +60.4 ps
+     - +17.3 ps (``scan_in[7]``)
+     - +64.4 ps
    * - ``tau_data``, ``tau_valid``, ``tau_first``, ``tau_error``
-     - +47.1 ps (``tau_data[45]``)
-     - +81.7 ps
+     - +48.0 ps (``tau_data[31]``)
+     - +80.7 ps
    * - ``reg_ack``, ``reg_rdata``
-     - +75.0 ps (``reg_rdata[16]``)
-     - +142.3 ps
+     - +63.5 ps (``reg_rdata[18]``)
+     - +117.3 ps
    * - ``scan_out`` (shift mode)
-     - +69.2 ps (``scan_out[11]``)
-     - +109.1 ps
+     - +69.6 ps (``scan_out[11]``)
+     - +103.8 ps
 
-In the late change the tau outputs leave +64.3 ps at FF (``tau_data[122]``) and +112.7 ps at SS against its own budgets,
-and the other groups are as above (sign-off of release 1.1, late change).
+In the late change the tau outputs leave +61.4 ps at FF (``tau_data[127]``)
+and +108.7 ps at SS against its own budgets, and the other groups are as
+above (sign-off of revision 2, late change).
 
 Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
 block alone, so a top that times the block flat should expect its port hold
@@ -289,11 +294,11 @@ with its own functional constraints. Only the tau bus differs.
      - 357 ps
      - 428 ps
    * - standard cells (taps and fill left out)
-     - 66,022
-     - 66,166
+     - 65,742
+     - 65,784
    * - cells added, resized, moved
      -
-     - 144 added, 85 resized, 46 moved of 66,166 (0.42%)
+     - 42 added, 50 resized, 131 moved of 65,784 (0.34%)
    * - clock tree, macros, flops, other pins
      -
      - unchanged (sign-off ``frozen``)

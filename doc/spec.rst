@@ -701,10 +701,10 @@ the same core.
 
 The routed design then fills 52.0% of the core (51.9% on the layout of
 commit 510e3bf, after the second review's fixes), and the core's aspect
-ratio is 1.396. Release 1.1 adds 765 spare cells (86.6 um2, section "Spare
-cells") and 595 input port hold buffers: 65,511 placed standard cells, of
-which 765 are spares, fill 52.3% of the same core, 0.3 points of it the
-spares, and the die stays 29,561.2 um2. The ring column is 129.6 um tall and fits the core's height. A
+ratio is 1.396. With 765 spare cells (86.6 um2, section "Spare cells") and
+615 input port hold buffers, revision 2 places 65,742 standard cells, which
+fill 52.5% of the same core, 0.3 points of it the spares, and the die stays
+29,561.2 um2. The ring column is 129.6 um tall and fits the core's height. A
 column of two LUT macros is 84 um tall, which leaves the north-east free for
 the sorter and the output bank.
 
@@ -764,8 +764,8 @@ keep-out and are dropped. One lies in the LUT channel with no free place
 within 25 um and is dropped too; the other channel point moves 10.6 um to
 the channel's mouth. Six more move 1.3 to 4.1 um to clear a keep-out or a
 tap. That gives 45 groups of 17 cells: 675 spare gates and 90 ties, 765
-cells and 86.6 um2, 1.0% of the 64,746 other placed cells (1.2% with the
-ties). Other grids were measured on the global placement's flops with the
+cells and 86.6 um2, 1.0% of the 64,977 other placed cells of revision 2
+(1.2% with the ties). Other grids were measured on the global placement's flops with the
 same rules: 7 x 6 (26 um) left flops outside the channel 29.0 um from a
 group; 9 x 6 (47 groups) loses points to the LUT macros' keep-out and left
 them 19.8 um away, against 16.5 um for 8 x 6, though it reaches the channel
@@ -779,17 +779,17 @@ after global placement and scan stitching: it searches the rows outward from
 the grid point for the nearest place that is clear of the keep-outs, the
 taps and the other groups.
 
-*Reach reached.* On the routed layout of release 1.1, every flop outside the
-LUT channel lies within 16.7 um of a group's centre. The 194 flops of the
-lanes in the channel lie up to 21.3 um away, from the groups at the
-channel's mouth and beside it, since no group may stand in the channel.
+*Reach reached.* On the routed layout of revision 2, every flop lies within
+16.6 um of a group's centre, the flops of the lanes in the LUT channel
+included, which reach the groups at the channel's mouth and beside it, since
+no group may stand in the channel.
 
 *Connections.* Every input of a spare gate is tied low by the tie cell of its
 row, and every output is open. The flop's data is tied low and its clock
 pin is a sink of the core clock tree from the start, so that a metal-only
 change never adds a clock sink or touches the tree. The flop has no scan
-input and stays off the scan chains: the chains, their lengths (1,264 or
-1,265 flops) and the shift test stay as built whatever a fix uses, and a
+input and stays off the scan chains: the chains, their lengths (1,267 or
+1,268 flops) and the shift test stay as built whatever a fix uses, and a
 spare flop on a chain would only shift a tied constant. The cost is that a
 fix that takes a spare flop leaves that one flop unscanned, which a fix's
 own test plan must cover.
@@ -840,13 +840,16 @@ Activity comes from a run without cell delays, so glitch power is left out.
    * - window
      - power
      - of which clock, sequential, combinational, macro
-   * - workload, event stream
+   * - workload, event stream, revision 2
+     - 79.4 mW
+     - 7.5, 25.4, 7.7, 38.8 mW
+   * - workload, event stream, revision 1
      - 79.4 mW
      - 7.6, 25.3, 7.7, 38.8 mW
-   * - workload, whole run (idle core)
+   * - workload, whole run (idle core), revision 1
      - 66.5 mW
      - 7.5, 19.8, 0.5, 38.8 mW
-   * - dense events (the overflow run), its own window, a bound
+   * - dense events (the overflow run), its own window, a bound, revision 1
      - 86.6 mW
      - 8.1, 29.0, 10.7, 38.8 mW
 
@@ -858,7 +861,7 @@ The limit of 3% is shared with the top, since the drops add. The block's own
 static drop is held at 1.86% of the supply on each rail at stream power, a
 goal of each sign-off configuration, which leaves 1.14 points (7.98 mV) for
 the top's grid and bumps. That share of the top's grows with our current,
-113.5 mA at stream power (123.7 mA at the bound), so the top's path to our M7
+113.4 mA at stream power (123.7 mA at the bound), so the top's path to our M7
 pins must stay under 70.3 milliohm (64.5 at the bound).
 
 The top feeds the block only where its M8 straps cross our M7 straps, so the
@@ -869,7 +872,7 @@ column with a single strap of each net over it, and each draws 4.14 mW at one
 supply pin, so the worst point is always a ring macro's pin. The window
 engine's activity adds 11.6 mW to the stream over the idle figure, spread
 over most of the core, and moves the worst drop by 0.2 mV only. We solved
-the grid of the released layouts at stream power with sign-off's ir check,
+the grid of revision 1's layouts at stream power with sign-off's ir check,
 the rows of crossings a pitch apart, the first a given distance from the
 north or the south strap end and the last within half a pitch of the other:
 
@@ -909,7 +912,9 @@ At 30 um, as stated up to release 1.2, the block's drop at stream power is
 1.889%, over its share. Sign-off feeds every configuration at the worst
 phase that was run (``IR_FEED_ARGS`` in the Makefile). The rule allows any
 phase, so the figure is the worst of those run, not a bound over all of
-them, and leaves 0.44 points to the share.
+them, and leaves 0.44 points to the share. Revision 2 has the same grid,
+macros and feed, and its drop at that phase is 1.424% VDD and 1.232% VSS, at
+the same ring macro pin.
 
 One tree from the clock pin reaches every flop and macro clock pin, with an
 insertion delay of at most 350 ps and skew of at most 80 ps at the slow

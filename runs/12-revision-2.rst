@@ -67,3 +67,192 @@ The mend
 * ``reg_rdata`` is the loaded data while ``reg_ack`` is high and otherwise the
   data of the last acknowledge (``shown_q``), so data loaded without an
   acknowledge never reaches the port.
+
+Bench
+-----
+
+``write_across_reset`` now classes an acknowledge by the time at which the
+core took the reset: before it, the write is undone and the register reads
+its default; after it, the acknowledge must come after the release and the
+written value stands. Two runs join the reset line and the port reset line:
+
+* ``reset_access`` sweeps the fall of ``rst_n`` from the rise of ``reg_req``
+  to 3 ns past the idle acknowledge (about 45 ns) in 1 ns steps, across a
+  threshold write, a threshold read of a known value and a readback of LUT
+  entry 254, each with a reset of 5 and of 48 ``clk`` periods, and a framing
+  count read in 2 ns steps. The raise comes 0.05 to 0.89 ns after a falling
+  ``reg_clk`` edge, which changes from step to step, so every eighth of the
+  ``clk`` phase is met in each sweep.
+* ``reset_readback`` sweeps a readback of lane 0 in 0.5 ns steps with a
+  short reset, while a dense event that starts at the first edge after the
+  release keeps the lanes busy, so that a readback repeated after the
+  release waits.
+
+A monitor in every run fails a ``reg_ack`` that rises while the core is in
+reset, and one that rises after the fall of ``rst_n`` before the fourth
+``reg_clk`` edge after its rise. The stop after too many failures now fails
+the simulator's exit status too.
+
+On the RTL without the mend (revision 1's port, everything else as revision
+2), the first form of ``reset_access`` failed 139 times in the simulator and
+137 times in the bench's other simulator, with ``LANES`` = 3 and 6, for
+example::
+
+  reset_access: reg_ack rose while the core is in reset, taken at clk edge 11151
+  reset_access: write 0001 of 72 with rst_n falling 38 ns after reg_req for 5 clk periods, acknowledged after it, reads 10, expected 72
+  reset_access: read 0002 holding 1143 with rst_n falling 37 ns after reg_req for 5 clk periods, acknowledged after it, returned 1143, expected 20
+  reset_access: readback 21fc with rst_n falling 32 ns after reg_req for 5 clk periods, acknowledged after it, returned 00000000, expected 0f1e2d3c
+
+The bench raises ``reg_req`` 5 ns before the port samples it, so these falls
+lie about 5 ns earlier than the ones in the fault's description.
+
+``reset_readback`` then failed on the first form of the mend, which took a
+request again as soon as busy and done looked low: the core, out of its
+reset, was already repeating the request that the port had held, and the new
+take met that repeat's done while the third performance rewrote the read
+data, so the readback returned zero with the fall 25.5 to 29.5 ns after
+``reg_req`` (8 failures in the simulator, 6 in the other). Taking the
+request only an edge after ``core_up_q`` releases mended it, and variants
+that release ``core_up_q`` at the first or second ``reg_clk`` edge fail the
+new runs::
+
+  reset_readback: reg_ack rose at reg_clk edge 3 after rst_n rose (29.995 ns), before edge 4
+
+Hand-made variants of the mend with the acknowledge ungated, thresholds not
+reset, a double acknowledge, ``core_up`` never rising or writes returning read
+data each failed one of the new checks. All twelve bench lines pass on
+revision 2 in both simulators. ``LANES`` = 6 was run only on a copy of the
+bench with three edits (a ``LANES`` parameter on the bench, passed to the
+top, and the ID built from it), since the bench reads the ID against a fixed
+value; the reset line then passes when run in two parts, because the whole
+line reaches the bench's 200 us watchdog with six lanes. The copy is not
+committed.
+
+Layout
+------
+
+The flow ran unchanged from synthesis to the routed database but for three
+faults it met, each mended at its cause:
+
+* The input port hold stage left ``tower_data[148]`` and ``tower_data[69]``
+  at 23.9 ps against its 24 ps target: its last round met the target, and the
+  legalisation after the rounds then moved buffers. Each round is now judged
+  after legalisation.
+* The late change's repair met seven tau paths 18 ps short after the move
+  and, free to size any cell, resized 527 cells and added 544 buffers over
+  the core, which the frozen check would refuse. Every cell but the moved
+  output buffers is now kept from repair, and the change took 42 added, 50
+  resized and 131 moved cells of 65,784 (0.34%), as sign-off counts them.
+* Sign-off's crossings check found the done synchroniser's first stage
+  feeding the lockup latch of chain 0, since the register domain's scan
+  order now ended on it. The stitch keeps a first stage off that place as it
+  already did off a chain's end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 1 (release 1.3)
+     - revision 2
+   * - standard cells as placed
+     - 65,511
+     - 65,742
+   * - synthesized cells
+     - 57,581
+     - 57,847
+   * - port hold buffers
+     - 595
+     - 615
+   * - insertion delay, SS
+     - 344.5 ps
+     - 339.0 ps
+   * - skew, SS
+     - 41.8 ps
+     - 36.1 ps
+   * - farthest flop from a spare group
+     - 21.3 um (LUT channel)
+     - 16.6 um
+   * - scan chains
+     - 1,264 or 1,265 flops
+     - 1,267 or 1,268 flops
+   * - late change, cells added, resized, moved
+     - 65, 76, 131 (0.41%)
+     - 42, 50, 131 (0.34%)
+
+The own checks passed on the revision 2 layout in the working tree: clock,
+VT, M7 and floorplan targets, the scan shift through all twelve chains, the
+four-state run, the late change's floorplan check, and the equivalence of
+the stitched and of the late change's netlist with the RTL.
+
+Sign-off
+--------
+
+Both configurations were judged on the layouts built from the sources of
+commit 1e3a3f0, one at a time, each with ``--record``, which writes the main
+figures to ``runs/signoff.csv`` in place of the record check. The rows of the
+retired configurations ``tau-metal`` and ``tau-eco-metal`` were removed::
+
+  SIGNOFF PASS tau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS tau-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 1 (release 1.3)
+     - revision 2, ``tau``
+     - revision 2, ``tau-eco``
+   * - setup, func SS
+     - +27.1 ps
+     - +31.9 ps
+     - +31.9 ps
+   * - hold, worst mode, FF
+     - +7.3 ps
+     - +8.5 ps (shift)
+     - +8.5 ps
+   * - worst input port hold, FF
+     - +17.3 ps (``reg_wdata[29]``)
+     - +17.3 ps (``scan_in[7]``, shift); +18.4 ps (``reg_wdata[18]``) in
+       function mode
+     -
+   * - power over the stream, TT
+     - 79.44 mW
+     - 79.41 mW
+     - 79.42 mW
+   * - drop, VDD / VSS
+     - 1.4246% / 1.2326%
+     - 1.4244% / 1.2323%
+     - 1.4244% / 1.2323%
+   * - lines, branches
+     - 100%, 99.4%
+     - 100% (472), 98.8% (168 of 170)
+     -
+   * - mutants caught, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 17 of 20
+     -
+
+The two branches left are the test-mode arms of the reset bypasses
+(``reset_sync`` and the port's ``core_up``), which the functional bench holds
+at 0. The largest parts of the stream power are the window engine
+(30.30 mW), the ring buffer (24.97 mW) and the clock tree (7.50 mW).
+
+The control mutants that survive are 93 and 108, as before, and 103, new:
+``u_port.seen`` stuck at 1 as the load condition of ``data_q``, so that the
+port copies the core's read data at every ``reg_clk`` edge. Its effect is a
+crossing whose data may change while it is sampled, and ``reg_rdata`` still
+shows only data loaded at an acknowledge, which the core holds while done is
+up. No port shows it in a simulation without metastability, and the
+crossings check, which judges the load's enable, is not run on mutants. A
+check inside the bench would need the port's own names, which a run of the
+same bench on the flat netlist does not have, so none was added.
+
+Records and not run
+-------------------
+
+* The release run of revision 2 from a clean clone under the release bars
+  had not been made when this record was written.
+* ``LANES`` = 6 was run on an uncommitted copy of the bench only.
+* The phase study of the 25 um rows and the dense study were not run again
+  on revision 2, which keeps revision 1's grid, macros and feed.
+* No pattern generation was run.

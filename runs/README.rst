@@ -402,6 +402,26 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 65,511 cells, 52.3%
      - ``11-release-1.3.rst``
+   * - revision 2, base layout, ``--record``
+     - 1e3a3f0
+     - sign-off: SIGNOFF PASS
+     - +31.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 65,742 cells, 52.5%
+     - ``12-revision-2.rst``
+   * - revision 2, late change, ``--record``
+     - 1e3a3f0
+     - sign-off: SIGNOFF PASS
+     - +31.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 65,784 cells
+     - ``12-revision-2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
