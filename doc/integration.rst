@@ -179,24 +179,24 @@ budgets. The late change keeps the clock tree of the base layout unchanged.
      - SS
      - FF
    * - ``clk`` mean arrival at registers
-     - 329.4 ps
-     - 190.9 ps
+     - 323.5 ps
+     - 184.4 ps
    * - ``clk`` insertion delay, latest sink
-     - 339.0 ps
+     - 332.2 ps
      -
    * - ``clk`` skew over every sink
-     - 36.1 ps
+     - 34.2 ps
      -
    * - port registers, farthest from the mean
-     - 12.0 ps
+     - 7.3 ps
      -
    * - ``reg_clk`` mean arrival
-     - 337.7 ps
+     - 336.9 ps
      -
 
 These figures come from ``make check-clock`` on the revision 2 layout (run
 record "Revision 2: the register port across a core reset"). The 45 spare flops are sinks of the core tree
-and are counted in them. The macro clock pins are tapped 17 to 26 ps ahead
+and are counted in them. The macro clock pins are tapped 17 to 27 ps ahead
 of the flops that drive them, for hold at their inputs.
 
 Hold margin at the ports

@@ -702,8 +702,8 @@ the same core.
 The routed design then fills 52.0% of the core (51.9% on the layout of
 commit 510e3bf, after the second review's fixes), and the core's aspect
 ratio is 1.396. With 765 spare cells (86.6 um2, section "Spare cells") and
-615 input port hold buffers, revision 2 places 65,742 standard cells, which
-fill 52.5% of the same core, 0.3 points of it the spares, and the die stays
+574 input port hold buffers, revision 2 places 65,742 standard cells, which
+fill 52.4% of the same core, 0.3 points of it the spares, and the die stays
 29,561.2 um2. The ring column is 129.6 um tall and fits the core's height. A
 column of two LUT macros is 84 um tall, which leaves the north-east free for
 the sorter and the output bank.
@@ -780,7 +780,7 @@ the grid point for the nearest place that is clear of the keep-outs, the
 taps and the other groups.
 
 *Reach reached.* On the routed layout of revision 2, every flop lies within
-16.6 um of a group's centre, the flops of the lanes in the LUT channel
+16.7 um of a group's centre, the flops of the lanes in the LUT channel
 included, which reach the groups at the channel's mouth and beside it, since
 no group may stand in the channel.
 

@@ -162,16 +162,16 @@ faults it met, each mended at its cause:
      - 57,847
    * - port hold buffers
      - 595
-     - 615
+     - 574
    * - insertion delay, SS
      - 344.5 ps
-     - 339.0 ps
+     - 332.2 ps
    * - skew, SS
      - 41.8 ps
-     - 36.1 ps
+     - 34.2 ps
    * - farthest flop from a spare group
      - 21.3 um (LUT channel)
-     - 16.6 um
+     - 16.7 um
    * - scan chains
      - 1,264 or 1,265 flops
      - 1,267 or 1,268 flops
@@ -179,10 +179,11 @@ faults it met, each mended at its cause:
      - 65, 76, 131 (0.41%)
      - 42, 50, 131 (0.34%)
 
-The own checks passed on the revision 2 layout in the working tree: clock,
-VT, M7 and floorplan targets, the scan shift through all twelve chains, the
-four-state run, the late change's floorplan check, and the equivalence of
-the stitched and of the late change's netlist with the RTL.
+The figures of revision 2 in the table come from the release run below,
+whose build equals the layouts that the sign-off runs judged. The own checks
+had first been run in the working tree on the layout before the last
+stitch change, whose clock tree differed (insertion 339.0 ps, skew
+36.1 ps), and all passed there too.
 
 Sign-off
 --------
@@ -247,11 +248,60 @@ crossings check, which judges the load's enable, is not run on mutants. A
 check inside the bench would need the port's own names, which a run of the
 same bench on the flat netlist does not have, so none was added.
 
+Release run
+-----------
+
+The clean clone of commit c07801b stood beside a lock folder copied from the
+locked limits, with HOME set to an empty folder and the thread count at the
+build's default of 8, and nothing else ran on the machine::
+
+  env HOME=<empty folder> make signoff RELEASE=1
+
+It started at 03:20:07 and ended at 04:09:02 UTC on 22 December 2026 with
+exit code 0 from make, a wall time of 2,935 s (49 minutes) on 15 cores. The
+memory in use was read once a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from (UTC)
+     - minutes
+     - peak memory in use (GiB, of 47)
+   * - build: synthesis to both layouts, GDS, views and sign-off inputs
+     - 03:20:07
+     - 4
+     - 2.0
+   * - sign-off ``tau``
+     - 03:24:19
+     - 19
+     - 20.5
+   * - sign-off ``tau-eco``
+     - 03:43:49
+     - 19
+     - 31.0
+   * - power report and the project's own checks
+     - 04:03:00
+     - 6
+     - 16.0
+
+The verdicts::
+
+  SIGNOFF PASS tau: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS tau-eco: 31 passed; not applicable: antenna, levels, faults
+
+The record check found every main figure as recorded, and
+``build/signoff/status.txt`` held ``sign-off 0``: the power report and every
+own check passed (clock, VT, M7 and floorplan targets, scan shift, the
+four-state run, the late change's floorplan check and its proof). ``make
+check-clock`` gave insertion 332.2 ps, skew 34.2 ps, mean arrival 323.5 ps at
+SS and 184.4 ps at FF, and port registers within 7.3 ps.
+
 Records and not run
 -------------------
 
-* The release run of revision 2 from a clean clone under the release bars
-  had not been made when this record was written.
+* The base layout's own proof (``make equiv``) runs in CI on the stitched
+  netlist, not in the release run.
 * ``LANES`` = 6 was run on an uncommitted copy of the bench only.
 * The phase study of the 25 um rows and the dense study were not run again
   on revision 2, which keeps revision 1's grid, macros and feed.

@@ -422,6 +422,16 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 65,784 cells
      - ``12-revision-2.rst``
+   * - release 1.4, clean clone, revision 2, both configurations
+     - c07801b
+     - sign-off, release bars: SIGNOFF PASS on both
+     - +31.9 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 65,742 cells, 52.4%
+     - ``12-revision-2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
