@@ -519,10 +519,11 @@ least two ``clk`` periods (1,786 ps) after ``rst_n`` falls, and the path
 from ``rst_n`` through these flops' clear to the acknowledge flop is an input
 buffer, the clear-to-output arc and two gates, so an acknowledge at the
 ``reg_clk`` edge where these flops clear still comes before the core's
-reset. Only the
-acknowledge flop reads them, so a fall of ``rst_n`` at a ``reg_clk`` edge can
-decide that edge's acknowledge either way but can never split it from the
-read data or the request level. ``reg_rdata`` shows loaded data only with an
+reset. The acknowledge flop reads them, and so does one flop that holds off
+the next take for an edge, and these two are the only flops that the reset
+pin reaches past a synchroniser. A fall of ``rst_n`` at a ``reg_clk`` edge
+can therefore decide that edge's acknowledge either way but can never split
+it from the read data or the request level. ``reg_rdata`` shows loaded data only with an
 acknowledge, and otherwise keeps the data of the last one.
 
 A core reset sets configuration to its defaults, counters to zero and every

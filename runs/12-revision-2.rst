@@ -147,6 +147,11 @@ faults it met, each mended at its cause:
   feeding the lockup latch of chain 0, since the register domain's scan
   order now ended on it. The stitch keeps a first stage off that place as it
   already did off a chain's end.
+* CI's constraints check (``scripts/check_constraints.tcl``) found ``rst_n``
+  reaching the data pins of ``u_port.ack_q`` and ``u_port.core_seen_up_q``
+  past a synchroniser. That is the mend's intent, so the check now excuses
+  those two flops by name and no other; its planted case, a core reset that
+  skips the flops behind its synchroniser, is still rejected.
 
 .. list-table::
    :header-rows: 1

@@ -48,6 +48,10 @@ if {$excused} { puts "constraints $mode_sdc: $excused endpoints timed by set_max
 # RESETS
 # In function mode a reset pin may reach a data pin only at the first stage of a synchroniser, so that
 # the control flops take both edges of the reset on a clock edge.
+# The register port's acknowledge flop and the flop that gates its next take read the port's core-up
+# flops, which rst_n clears at once, because the port must stop acknowledging before the core takes
+# its reset. No other flop is excused.
+set reset_reach_allowed {rst_n {u_port.ack_q* u_port.core_seen_up_q*}}
 if {[string match *func.sdc $mode_sdc]} {
   # Paths through a clear pin to the flop's output are off by default.
   set sta_preset_clear_arcs_enabled 1
@@ -60,6 +64,11 @@ if {[string match *func.sdc $mode_sdc]} {
       if {[string match *.meta_q* $flop]} { incr first_stages; continue }
       # The synchroniser's own flops clear with the pin.
       if {[llength [get_pins -quiet [list $flop/RESETN]]]} continue
+      set allowed 0
+      if {[dict exists $reset_reach_allowed $port]} {
+        foreach pattern [dict get $reset_reach_allowed $port] { if {[string match $pattern $flop]} { set allowed 1 } }
+      }
+      if {$allowed} continue
       lappend faults "$port reaches the data pin of $flop past its synchroniser"
     }
     if {$first_stages != 1} { lappend faults "$port reaches $first_stages synchroniser first stages, not 1" }
