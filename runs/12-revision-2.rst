@@ -302,6 +302,16 @@ four-state run, the late change's floorplan check and its proof). ``make
 check-clock`` gave insertion 332.2 ps, skew 34.2 ps, mean arrival 323.5 ps at
 SS and 184.4 ps at FF, and port registers within 7.3 ps.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit c07801b with an empty HOME failed at
+the constraints check (see "Layout"). After the check's fix, on a clean clone
+of commit 716cae6 with an empty HOME and nothing else running, it passed in
+529 s. The commits after it change documents only. A first attempt on
+c07801b started with an emptied environment, which hid the kit's location
+from synthesis; it ran no check of the design past the function checks.
+
 Records and not run
 -------------------
 

@@ -432,6 +432,16 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 65,742 cells, 52.4%
      - ``12-revision-2.rst``
+   * - CI, clean clone, empty HOME, after the release run
+     - 716cae6
+     - CI PASS (529 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12-revision-2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
