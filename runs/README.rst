@@ -432,6 +432,17 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 65,742 cells, 52.4%
      - ``12-revision-2.rst``
+   * - CI, clean clone, empty HOME, on the release commit
+     - c07801b
+     - CI FAIL at the constraints check (``rst_n`` past a synchroniser into
+       the port's two core-up readers)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12-revision-2.rst``
    * - CI, clean clone, empty HOME, after the release run
      - 716cae6
      - CI PASS (529 s)
