@@ -143,8 +143,10 @@ faults it met, each mended at its cause:
   the core, which the frozen check would refuse. Every cell but the moved
   output buffers is now kept from repair, and the change took 42 added, 50
   resized and 131 moved cells of 65,784 (0.34%), as sign-off counts them.
-* Sign-off's crossings check found the done synchroniser's first stage
-  feeding the lockup latch of chain 0, since the register domain's scan
+* A first run of sign-off's function and crossing checks failed on two
+  items. The design check counted 13 bench runs against at most 12, so
+  ``reset_readback`` joined the port reset line. The crossings check found
+  the done synchroniser's first stage feeding the lockup latch of chain 0, since the register domain's scan
   order now ended on it. The stitch keeps a first stage off that place as it
   already did off a chain's end.
 * CI's constraints check (``scripts/check_constraints.tcl``) found ``rst_n``

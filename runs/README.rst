@@ -402,6 +402,18 @@ fill, with the utilisation of cells, taps and macros over the core.
      - 0
      - 65,511 cells, 52.3%
      - ``11-release-1.3.rst``
+   * - revision 2, function and crossing checks, working tree before the
+       stitch fix
+     - 1e3a3f0
+     - sign-off ``--only``: FAIL on design (13 bench runs, at most 12) and
+       crossings (first stage into the lockup latch)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12-revision-2.rst``
    * - revision 2, base layout, ``--record``
      - 1e3a3f0
      - sign-off: SIGNOFF PASS
