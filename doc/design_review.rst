@@ -343,7 +343,8 @@ patched RTL and on both metal revisions' netlists (sign-off ``bench`` and
        single-capture patterns.
      - "DFT" states the reset needed after test and the 36 stuck-at faults
        lost, counted by pin.
-     - ``make metal-scan-sim-base`` and ``-eco``: the twelve chains shift as
+     - ``make metal-scan-sim-base`` and ``-eco`` at commit ab0e429 (rules in
+       ``archive/metal-revision-1/rules.mk``): the twelve chains shift as
        in revision 0. No gate-level run shifts random data and then checks a
        stray run, and no pattern generation was run (open).
    * - MR-9
@@ -352,14 +353,17 @@ patched RTL and on both metal revisions' netlists (sign-off ``bench`` and
      - ``0x7A01_RRLL`` in the parameters, and a register row with both
        values; software reads the fields.
      - ``id_register`` on the RTL and both netlists; the patched four-state
-       bench expects ``0x7A01_0103`` (``make metal-xcheck-base``, ``-eco``)
+       bench expects ``0x7A01_0103`` (``make metal-xcheck-base``, ``-eco``
+       at commit ab0e429, rules in ``archive/metal-revision-1/rules.mk``)
    * - MR-10
      - The spare-cell text and the floorplan check require every spare tied,
        which revision 1 breaks.
      - A revision lists its used spares in its spare report, and the check
        reads that list.
-     - ``make check-metal``: each revision passes with its list, fails when
-       judged as revision 0, and revision 0 fails with the list
+     - ``make check-metal`` at commit ab0e429
+       (``archive/metal-revision-1/tests/run/check_metal.sh``): each
+       revision passes with its list, fails when judged as revision 0, and
+       revision 0 fails with the list
 
 The four findings of the plan's review on how the change is judged (design
 review of the architecture, section "Change of function in metal only"):
@@ -376,9 +380,11 @@ review of the architecture, section "Change of function in metal only"):
      - A rebuilt parent that drifted from the layout released in 1.1 would
        pass the frozen check.
      - A manifest of each revision 0 layout's base layers, written by
-       ``scripts/base_manifest.py`` from the DEFs of a build of commit
-       d0ca284, committed and compared with the rebuilt parent.
-     - sign-off ``rebuilt`` in ``tau-metal`` and ``tau-eco-metal``
+       ``archive/metal-revision-1/scripts/base_manifest.py`` from the DEFs
+       of a build of commit d0ca284, committed and compared with the rebuilt
+       parent.
+     - sign-off ``rebuilt`` in ``tau-metal`` and ``tau-eco-metal`` at commit
+       ab0e429 (``archive/metal-revision-1/signoff/``)
    * - DR-19
      - Included files add up, so a metal configuration that included its
        parent's files would get a second frozen table.
@@ -389,14 +395,16 @@ review of the architecture, section "Change of function in metal only"):
      - Four sign-offs one at a time take about four and a half hours.
      - One metal sign-off's peak memory is measured, and the release run
        starts first in a session.
-     - the measured peak in ``runs/10-release-1.2.rst``; the release run is
-       still to come (open)
+     - the measured peak, and the release run on commit 6f26c99, alone on
+       the machine, in 249 minutes (run record "Release 1.2: metal revision
+       1", section "Release run")
    * - DR-21
      - The four-state bench expected the ID of revision 0, and own checks
        read the base netlists by default.
      - The bench's ID value is in the patch, and every own check of a metal
        revision takes that revision's netlist or layout.
-     - ``make metal-checks``
+     - ``make metal-checks`` at commit ab0e429 (rules in
+       ``archive/metal-revision-1/rules.mk``)
 
 IR fix of release 1.3
 ---------------------
