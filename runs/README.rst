@@ -465,6 +465,17 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      - ``12-revision-2.rst``
+   * - CI, clean clone, empty HOME, with metal revision 1's files kept in
+       ``archive/``
+     - 773bf03
+     - CI PASS (661 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
