@@ -300,7 +300,7 @@ clean-flow:
 DFT := build/dft
 SIM_MACROS := sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
 
-.PHONY: scan-sim xcheck check-dft-cases
+.PHONY: scan-sim xcheck xcheck-rtl check-dft-cases
 
 $(DFT)/cells/cells.f: scripts/sim_cells.sh
 	@bash scripts/sim_cells.sh $(DFT)/cells
@@ -312,6 +312,12 @@ scan-sim: $(FINAL)/$(TOP).v $(DFT)/cells/cells.f scripts/scan_chains.tcl scripts
 # Both netlists start unknown, take both resets with the clocks running and idle after the release.
 xcheck: $(BUILD)/synth/$(TOP).v $(FINAL)/$(TOP).v $(DFT)/cells/cells.f tb/xcheck_tb.sv
 	@$(RUN_CHECK) tests/run/xcheck.sh
+
+# The same bench on the RTL, in four states: a port that the RTL leaves undriven is unknown there, where
+# the sign-off bench's two states read 0 and synthesis ties the port low. A copy without the scan_out
+# tie must fail on scan_out.
+xcheck-rtl: $(DFT)/cells/cells.f tb/xcheck_tb.sv $(RTL_LIST) $(RTL_FILES) $(SIM_MACROS)
+	@RTL_LIST=$(RTL_LIST) $(RUN_CHECK) tests/run/xcheck_rtl.sh
 
 # Broken copies must fail: two chains crossed, a flop on the falling clock edge, and a control flop
 # without its reset.
@@ -456,7 +462,7 @@ all: final gds views signoff-inputs eco eco-gds eco-views
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STATUS := build/signoff/status.txt
 .PHONY: own-checks
-own-checks: check-targets scan-sim xcheck check-eco eco-equiv
+own-checks: check-targets scan-sim xcheck xcheck-rtl check-eco eco-equiv
 
 # The configurations run one at a time, since two beside the own checks outgrew the memory.
 SIGNOFF_CONFIGS := tau tau-eco
