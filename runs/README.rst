@@ -476,6 +476,28 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      -
+   * - copy of the RTL without the ``scan_out`` tie: synthesis on 4 threads,
+       and the four-state run of the RTL after reset
+     - 663e0a1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - netlist equal byte for byte to that of the tied RTL; the RTL run
+       judged ``scan_out`` unknown in 511 of 511 samples
+     -
+   * - CI, clean clone, empty HOME, with the four-state run of the RTL
+     - 6f9d169
+     - CI PASS (570 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
