@@ -314,6 +314,22 @@ of commit 716cae6 with an empty HOME and nothing else running, it passed in
 c07801b started with an emptied environment, which hid the kit's location
 from synthesis; it ran no check of the design past the function checks.
 
+Undriven scan outputs
+---------------------
+
+A copy of commit 663e0a1 without the line of the top that ties ``scan_out``
+to 0 passed every check that CI ran. Synthesis of the copy on 4 threads
+ended with exit 0 and one warning that ``scan_out`` has no driver, and wrote
+a netlist equal byte for byte to that of the tied RTL. A two-state
+Verilator run of a module with an undriven output read 0 at that output.
+
+The unknown-state bench run on the copy's RTL in four states (``make
+xcheck-rtl`` of commit 6f9d169) judged ``scan_out`` unknown in 511 of 511
+samples and every other control known, and failed; on the RTL of 6f9d169 it
+passed, with the planted copy failing on ``scan_out`` alone. ``.ci/run`` on
+a clean clone of 6f9d169 with an empty HOME passed in 570 s. The whole
+sign-off bench was not run on the copy.
+
 Records and not run
 -------------------
 

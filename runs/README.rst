@@ -487,7 +487,7 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      - netlist equal byte for byte to that of the tied RTL; the RTL run
        judged ``scan_out`` unknown in 511 of 511 samples
-     -
+     - ``12-revision-2.rst``
    * - CI, clean clone, empty HOME, with the four-state run of the RTL
      - 6f9d169
      - CI PASS (570 s)
@@ -497,7 +497,7 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      -
-     -
+     - ``12-revision-2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
