@@ -498,6 +498,17 @@ fill, with the utilisation of cells, taps and macros over the core.
      -
      -
      - ``12-revision-2.rst``
+   * - CI, clean clone, empty HOME, with the run record of the undriven scan
+       outputs
+     - 09cdda9
+     - CI PASS (514 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12-revision-2.rst``
 
 Stage run times of the build of commit 510e3bf on 8 threads: synthesis 55 s,
 clock tree and repair 127 s, global route 35 s, detailed route 18 s, final
